@@ -198,6 +198,7 @@ A register is read by the datapath directly on the word clock.
 A value written at ``cfg_clk`` edge k is used from the next word clock edge after k.
 ``INC`` and ``START`` are used at E1, ``TONE_EN`` at E1 (it travels with the word), ``AMP`` at E4, ``NOISE_SCALE``, ``B0`` to ``B2``, ``A2`` and ``A1`` at the noise stage that uses them, and ``NOISE_EN`` at the edge that loads the biquad output register.
 The seed registers are read only at the start edge.
+In word terms, a write used from word w (accepted at the ``cfg_clk`` edge t0 + w - 1, where t0 is the start edge) affects words from w on for ``INC``, ``START``, ``TONE_EN`` and ``NOISE_SCALE``, from w - 1 for ``B0`` to ``B2``, from w - 2 for ``A2``, and from w - 3 for ``A1``, ``NOISE_EN`` and ``AMP``, because those stages are nearer the end of the pipeline.
 Software changes ``INC``, ``START``, ``AMP``, the coefficients and the seeds while the channel is off; a change while it runs takes effect word by word as above.
 
 Table windows

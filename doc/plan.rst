@@ -45,7 +45,7 @@ The table contents belong to software; the usual load is ``sine[i] = round(65535
 
 * Interpolation: ``mag = min(65535, sine + floor(slope * frac / 2^10))``.
 * Sign: ``value = -mag`` for quadrants 2 and 3, else ``mag`` (17 bits).
-* Amplitude: ``tone = floor(value * AMP / 2^17)``, which lies in [-32767, 32766].
+* Amplitude: ``tone = floor(value * AMP / 2^17)``, which lies in [-32768, 32767] (in [-32767, 32766] with the usual table, whose interpolated value peaks at 65534).
 * A tone whose enable bit was 0 when its word passed E1 contributes 0.
 
 The phase accumulator runs while the channel runs, whether or not the tone is enabled, so a tone that is enabled later is in step with its restarts.
@@ -60,12 +60,13 @@ One step is
 
 Four steps are taken every word clock.
 Their four new ``w`` words (``w1`` to ``w4``) are the uniform words, and after the four steps the state is ``(w1, w2, w3, w4)``.
+At the first edge after the start edge the state takes ``(w1, w2, w3, w4)`` of the seed and ``S`` takes the sum of the same four words, so the seed itself is never summed.
 
 * Sum: ``S`` is the sum of the upper halves ``w_k[31:16]``, each read as a signed 16-bit number (18 bits).
 * Scale: ``U = floor(S * SCALE / 2^18)`` with ``SCALE`` unsigned 16-bit, so ``U`` lies in [-32768, 32767].
 
 At channel start the state is loaded from the seed registers.
-An all-zero seed would stop the generator, so it is replaced by the default seed (x = 0x075BCD15, y = 0x159A55E5, z = 0x1F123BB5, w = 0x05491333).
+An all-zero seed would stop the generator, so when all four seed registers are 0 the seed is replaced by the default seed (x = 0x075BCD15, y = 0x159A55E5, z = 0x1F123BB5, w = 0x05491333).
 
 Biquad
 ------
@@ -78,6 +79,7 @@ The recursion is
 with ``f = B0 U + B1 u1 + B2 u2``, where ``u1`` and ``u2`` are the two previous values of ``U``.
 The state is truncated and saturated, and there is no other rounding rule in the loop.
 The filter output to the modulator is the same truncated and saturated value, taken into an output register of its own, which reads 0 while ``NOISE_EN`` is clear.
+The noise path, the biquad state included, runs whether or not ``NOISE_EN`` is set.
 With ``A1`` = -1997 and ``A2`` = 983 (-1.95 and 0.96) and full-scale noise the accumulator exceeds the state's range, and both the state and the output saturate.
 
 The filter is pipelined so that the loop holds one 16x12 product, one addition, truncation and saturation.
@@ -91,7 +93,7 @@ Sum
 ---
 
 At E5 the channel adds its tones and the biquad output into the 18-bit sum ``x``.
-With at most three tones in [-32767, 32766] and noise in [-32768, 32767] the sum lies in [-131069, 131065], so it needs no saturation, and each ECO's one-LSB term still fits.
+With at most three tones and the noise, each in [-32768, 32767], the sum lies in [-131072, 131068], so it needs no saturation, and the two later one-LSB terms (0 or 1 each) still fit below 131071.
 
 Modulator
 ---------
@@ -103,7 +105,8 @@ The modulator makes two codes from each ``x`` with a second-order error-feedback
 * then ``r2 <= ra`` and ``r1 <= rb``
 
 Saturation of a code does not change its residual.
-The residuals are held at 0 while the word at E5 is not valid, so the first word after a start sees zero residuals.
+The residuals are set to 0 at every edge at which the word at E5 is not valid (``v5`` is 0), so the first word after a start sees zero residuals.
+With two tones or fewer ``|x|`` stays below 98,303, so codes stay within about +-385 and saturate only with three tones.
 Only the 8-bit residual recursion is in the loop; the 20-bit sums that give the codes feed forward from the residual registers.
 
 Linearizer

@@ -1,0 +1,104 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by reviewers who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through it by reading and ran no flow.
+Each finding below has a failing case, the fix that went into the block specification, and the test or run that covers it.
+Run names are the testbench's ``+test=`` runs (see the verification notes) or the flow stage that measures the figure.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - The divide-by-two register had no reset, so in a four-state simulation ``cfg_clk``, ``cfg_clk_o``, the configuration reset and every AXI4-Lite handshake stayed unknown, and gate-level runs from random starts came up in different phases.
+     - The divider is cleared only while both resets are asserted, through both resets synchronized on ``clk``. After a combined reset ``cfg_clk_o`` first rises on ``clk`` edge 3. A reset of one domain alone keeps the phase.
+     - ``reset_both`` (edge of the first ``cfg_clk_o`` rise); Icarus four-state run from both resets at time zero
+   * - DR-2
+     - serious
+     - Gates closed by the default configuration blocked the synchronous resets behind them, so ``dl_*_valid`` came up unknown. Turning a channel off froze valid at 1 with a stale word, turning it on emitted stale words flagged valid, and a disabled tone kept adding its last product.
+     - Gate enables include the word reset. Valid flags and output registers are on the ungated clock, cleared when the channel stops. A channel start loads every phase, the seed and cleared noise state. A tone's enable travels with its word to E4 and zeroes the product, and the tone gate stays open until that zero is registered.
+     - ``reset_word`` with a channel off; ``onoff`` in both word clocks of a ``cfg_clk`` cycle; ``tone_switch``; Icarus run
+   * - DR-3
+     - serious
+     - AXI4-Lite ready flops cleared only on the next ``cfg_clk`` edge after the reset was asserted, so a handshake could complete on that edge and the write was lost with no response. A word reset reached the slave through a ``clk`` register up to 24.242 ns late.
+     - Ready and valid outputs are gated by the synchronized configuration reset with no register between, bounded by a written ``set_max_delay``. The word reset no longer reaches the slave at all (second review, cases 1 and 5).
+     - ``reset_cfg`` and ``reset_sweep`` (valid held across the assertion in both word clocks of a ``cfg_clk`` cycle)
+   * - DR-4
+     - serious
+     - The mixer took the biquad accumulator before saturation. With a1 = -1.95, a2 = 0.96 and full-scale noise the accumulator reaches 34,440, and a 16-bit tap wraps to -31,096. The plan also both rounded and truncated the state, and the tap put the E5 adder in series with the loop.
+     - One rule: the state is truncated and saturated. A separate output register takes the same truncated, saturated value. ECO B later rounds that register's input half to even.
+     - Model self-check and ``biquad_resonant`` case; timing report of the biquad output path
+   * - DR-5
+     - serious
+     - ECO A as a carry into both modulator iterations became incrementers in the routed netlist (about 270 cells and a 0.7 ns setup miss on the second code).
+     - ECO A adds the dither into the E5 sum, ahead of quantization in both iterations. ECO B's rounding bit goes into one new flop and is added at E5. The base keeps 2.5 ns of setup slack at ss on the E5 sum and 1.0 ns into the biquad output register.
+     - Placement and routed timing reports of the two reserve paths; ECO runs and their cell counts
+   * - DR-6
+     - serious
+     - Output registers in the east band put 700 to 880 um of wire on the linearizer data pins, 63 to 151 fF against the 27.6 fF limit, on 44 of 64 nets.
+     - The output registers sit against each linearizer's data pins and drive ``dl_*`` through buffers within the output budget.
+     - Placed and routed timing and capacitance reports at every corner
+   * - DR-7
+     - serious
+     - Latency was counted from the sampling edge, so the plan's 8 was 9 at the pins, and two spare stages would have given 11 against the limit of 10.
+     - Latency is counted at the pins: 9 word clocks, one spare stage.
+     - ``workload`` prints ``FIGURE restart_latency_cycles`` and checks it on both channels and every restart
+   * - DR-8
+     - minor
+     - A word reset that clears the xorshift state to zero stops the noise for good, and a model written from the same text agrees.
+     - The start loads the state from the seed registers, whose default is not zero, and an all-zero seed is replaced by the default seed.
+     - ``seed_zero``; noise checked after each reset in the reset runs
+   * - DR-9
+     - minor
+     - Port 1 address pins are spread over three macro sides, not only the far side. Address, mask and select pins carry a 0.04 ns transition limit that no cell meets at ss (124 pins).
+     - Pin table from the LEF in the floorplan notes. Drivers at the halo edge, blockages clear of the pin fields, the pins listed as macro pins with their reason and a run-time Liberty copy without the limit.
+     - Floorplan check script in CI; routed slew report
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - serious
+     - With AW and W accepted, a word reset alone forced ``BVALID`` low and dropped the write, so the master, which was not reset, waited for B forever, and a response already offered was withdrawn.
+     - The word reset does not reach the AXI4-Lite slave. Nothing behind the port is in the word domain, because tables are written from configuration-domain registers. Transfers are dropped only by the configuration reset, which also resets the master.
+     - ``reset_word`` (write waiting for B across ``rst_n``)
+   * - SR-2
+     - serious
+     - In a capture cycle (``test_mode`` = 1, ``scan_en`` = 0) configuration registers are clocked through the test mux, earlier than in ``func`` by the divider's delay, and short paths into the word domain can miss hold. ``func`` holds ``test_mode`` at 0 and ``shift`` held ``scan_en`` at 1, so no mode timed them.
+     - The ``shift`` mode holds only ``test_mode`` by case analysis and leaves ``scan_en`` free, so shift and capture paths are timed at 40 ns at both corners.
+     - Sign-off timing of the ``shift`` mode
+   * - SR-3
+     - serious
+     - A combined reset stops ``cfg_clk``, so configuration flops keep a stale ``ON`` bit until the first ``cfg_clk`` edge. The word domain left reset one edge earlier and started a channel with a false valid word.
+     - The word domain treats a channel as off while the configuration reset is asserted (``run`` is ``ON`` gated by the synchronized configuration reset), and that reset ends only after two ``cfg_clk`` edges have cleared the registers.
+     - ``reset_both`` with a channel on before the reset
+   * - SR-4
+     - serious
+     - A table write soon after the channel was turned off took SRAM port 0 from words still in the pipeline.
+     - Stopping a channel drops its words in flight at once. A table write waits until ``ON`` is 0, ``on_w`` is 0 and no valid flag is set, and a write with ``ON`` set answers SLVERR.
+     - ``onoff`` (table write right after ``ON`` is cleared)
+   * - SR-5
+     - serious
+     - Gating AXI4-Lite outputs directly with the word reset left -0.727 ns before any cell delay when the reset released mid-way through a ``cfg_clk`` cycle, and an assertion near a ``cfg_clk_o`` edge could split a handshake between master and slave.
+     - Fixed with SR-1: the word reset does not gate the AXI4-Lite port. The configuration reset, which both sides share, still gates it asynchronously under a bounded ``set_max_delay``.
+     - ``reset_word``, ``reset_sweep``; sign-off timing of the reset paths
