@@ -110,15 +110,19 @@ AXI4-Lite slave
 
 The slave handles one write and one read at a time, independently.
 
-* ``axi_awready`` and ``axi_wready`` are high while no write is in progress. AW and W may arrive in either order or together.
+* ``axi_awready`` is high while no write address is held and no write response is pending, and ``axi_wready`` likewise for write data. AW and W may arrive in either order or together, and neither is accepted twice for one write.
+* Both readies rise again at the edge at which the B handshake completes, and ``axi_arready`` at the edge at which the R handshake completes.
 * A register write takes effect at the ``cfg_clk_o`` edge at which the later of AW and W is accepted, and ``axi_bvalid`` rises at that edge.
-* A table write is performed after both are accepted, as described below, and ``axi_bvalid`` rises when it is done.
+* A table write is performed after both are accepted, as described below, and ``axi_bvalid`` rises at the ``cfg_clk_o`` edge that ends the cycle in which port 0 is driven.
 * ``axi_arready`` is high while no read response is pending. ``axi_rdata`` is taken at the edge at which AR is accepted, and ``axi_rvalid`` rises at that edge.
 * ``axi_bvalid`` and ``axi_rvalid`` stay high until the master takes them.
 * ``axi_bresp`` and ``axi_rresp`` are OKAY (0) or SLVERR (2). ``axi_rdata`` is 0 with SLVERR.
 
 While the configuration-domain reset is asserted, every AXI4-Lite ready and valid output is low.
 A word-domain reset alone has no effect on the slave.
+
+The master must drive its VALID outputs low while ``cfg_rst_n`` is low without waiting for a clock edge, as the AXI reset rule requires, because ``cfg_clk_o`` is stopped during a combined reset.
+A master whose reset needs an ACLK edge must hold ``cfg_rst_n`` low until the second ``cfg_clk_o`` rising edge after a combined reset.
 
 Address map
 ===========
@@ -225,6 +229,7 @@ Tables are written through port 0 of their SRAMs and cannot be read over AXI4-Li
 * A table write while the channel's ``ON`` bit is 1 answers SLVERR and writes nothing.
 * With ``ON`` at 0 the write waits until the channel has stopped (``on_w`` is 0 and no valid flag is set), then drives port 0 for one ``cfg_clk`` cycle, and answers OKAY. It waits at most two word clocks after ``ON`` was cleared.
 * The SRAM contents are not reset by either reset, and a table write is not held off by a word-domain reset.
+* A configuration reset asserted while port 0 is being driven leaves the entry either unchanged or written; the response is dropped.
 
 Requests that meet
 ==================

@@ -217,9 +217,10 @@ Each is asserted asynchronously and released through a two-stage synchronizer of
 ``test_mode`` forces both synchronized resets inactive.
 
 ``rst_n`` alone
-   Clears the datapath of both channels, the valid flags and the seq registers, so ``dl_*_valid`` falls and ``seq_*`` is ignored.
+   Clears the datapath of both channels, ``on_w``, the valid flags and the seq registers, so ``dl_*_valid`` falls and ``seq_*`` is ignored.
    Configuration registers keep their values and the AXI4-Lite port stays usable, because nothing behind it is in the word domain: tables are written from configuration-domain registers.
-   After release a channel whose ``ON`` bit is set starts again, with a start edge as above.
+   After release a channel whose ``ON`` bit is set starts again.
+   With edge 1 the first ``clk`` edge at which ``rst_n`` is high, the reset ends after edge 2, ``on_w`` is 1 after edge 3, the start edge is 4 and ``dl_*_valid`` rises after edge 11.
 
 ``cfg_rst_n`` alone
    Returns every configuration register to its default, which clears every ``ON`` bit and stops both channels.
@@ -254,7 +255,7 @@ Minimum lengths
      - two synchronizer stages, so every word-domain flop and the clock gates' enable latches see at least one edge in reset
    * - ``cfg_rst_n`` alone
      - 48.485 ns (2 ``cfg_clk`` periods)
-     - two synchronizer stages on ``cfg_clk``, and one ``cfg_clk`` cycle for the master's own reset
+     - two synchronizer stages on ``cfg_clk``, so that the configuration registers see at least one ``cfg_clk`` edge in reset
    * - both
      - 48.485 ns each, overlapping by at least 24.242 ns
      - the overlap gives the divider clear one ``clk`` edge; the rest as above
