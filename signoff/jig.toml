@@ -8,6 +8,77 @@ gds = "build/flow/results/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { typical = "build/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/views/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lib = { typical = "build/views/lib/sky130_sram_1kbyte_1rw1r_8x1024_8.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/jig_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jig_shift.sdc"]
+
+# TIMING
+[timing]
+max_slew_ns = 1.5
+max_delay_ns = 6.0                 # reset pins to their synchronizers
+
+[[timing.port]]
+name = ["dl_*"]
+load_ff = 10                       # abuts the delay-line drivers
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# The tester's budgets in scan shift and capture
+[[timing.port]]
+name = ["seq_*", "axi_*", "dl_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.macro_pin]]
+name = [
+  "u_channel0/u_sine_a/u_macro/addr0", "u_channel0/u_sine_a/u_macro/addr1", "u_channel0/u_sine_a/u_macro/wmask0",
+  "u_channel0/u_linearizer/u_low/u_macro/addr0", "u_channel0/u_linearizer/u_low/u_macro/addr1", "u_channel0/u_linearizer/u_low/u_macro/wmask0",
+  "u_channel0/u_linearizer/u_high/u_macro/addr0", "u_channel0/u_linearizer/u_high/u_macro/addr1", "u_channel0/u_linearizer/u_high/u_macro/wmask0",
+  "u_channel1/u_sine_a/u_macro/addr0", "u_channel1/u_sine_a/u_macro/addr1", "u_channel1/u_sine_a/u_macro/wmask0",
+  "u_channel1/u_linearizer/u_low/u_macro/addr0", "u_channel1/u_linearizer/u_low/u_macro/addr1", "u_channel1/u_linearizer/u_low/u_macro/wmask0",
+  "u_channel1/u_linearizer/u_high/u_macro/addr0", "u_channel1/u_linearizer/u_high/u_macro/addr1", "u_channel1/u_linearizer/u_high/u_macro/wmask0",
+]
+reason = "The SRAMs' typical Liberty limits address and mask pins to 0.04 ns, which no sky130hd driver meets at ss (a buf_16 gives about 50 ps at the pin). The setup and hold tables of these pins do not depend on slew, so they are held to the SDC's 1.5 ns and driven from strong buffers at the halo edge."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "Asynchronous word-domain reset pin, asserted at once and released through the two-stage synchronizer u_word_reset on clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "Asynchronous configuration-domain reset pin, asserted at once and released through the two-stage synchronizers u_cfg_reset on cfg_clk and u_cfg_reset_word on clk."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds every synchronized reset inactive, so the reset pins reach only the synchronizer flops, and the tester holds both pins high during scan."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "Scan flops and chains are added by the flow after global placement. The scan ports stand in the RTL with scan_out tied low, and scan_en already drives the clock gates' test enable."
