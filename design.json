@@ -12,7 +12,10 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "jig_tb", "files": ["tb/jig_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload"]},
+            "plusargs": ["+test=workload", "+test=registers", "+test=onoff",
+                         "+test=reset_word", "+test=reset_cfg", "+test=reset_both", "+test=reset_sweep",
+                         "+test=tone_switch", "+test=biquad_resonant", "+test=live_write",
+                         "+test=saturate", "+test=fold_edges"]},
   "spec": "doc/plan.rst",
   "model": "model/jig_model.py",
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],

@@ -1,0 +1,145 @@
+=========================
+Waiuku-JIG verification
+=========================
+
+The top-level testbench ``jig_tb`` (``tb/jig_tb.sv``) drives ``jig_top`` through its ports only and checks every output in every word clock.
+It was written from the block specification and the interface notes, without the RTL, and it builds and runs unchanged on the synthesized and final netlists.
+Data words are compared with the vectors of the bit-exact reference model, and everything else is compared with a cycle model of the control state that the bench carries itself.
+
+Bench structure
+===============
+
+The bench generates ``clk`` from ``+period_ns`` and numbers its rising edges.
+Inputs change on the falling edge of ``clk``, and every pin is sampled 0.2 ns before each rising edge, so no input or output is taken in the same time step as the edge that moves it.
+This holds for the zero-delay netlists too.
+
+The control model is stepped once per ``clk`` edge from the pins sampled before that edge.
+It holds the following:
+
+* the two-stage synchronizers of both resets, on ``clk`` for the divider and on ``cfg_clk`` for the configuration domain, each cleared asynchronously by its pin
+* the divide-by-two register, so ``cfg_clk_o`` is checked in every word clock and a reset of one domain alone may not move its phase
+* ``run``, ``on_w`` and the valid flags ``v1`` to ``v8`` of each channel, with the index of the word at each stage
+* the configuration registers, written with byte strobes and field masks, and returned to their defaults by the configuration reset
+* the AXI4-Lite slave: which of AW and W is held, whether a response is pending, and the expected ``axi_rdata``, ``axi_bresp`` and ``axi_rresp``
+
+After each edge the bench compares ``cfg_clk_o``, all five AXI4-Lite ready and valid outputs, the response codes and read data while their valid is high, and ``dl_chN_valid`` with the model.
+``dl_chN_data`` must be zero while its valid is low, and while it is high it must equal the expected word whose index the model carries to E8.
+``scan_out`` is not checked, because functional mode gives it no value.
+
+Nothing is judged until both resets have been asserted together for one ``clk`` edge.
+Before that the bench drives random values on every input, the resets included, so each run starts from a random pin state and the gate-level runs add their random flop states.
+Every run then applies both resets together, checks that ``cfg_clk_o`` first rises on edge 3, and reads ``ID`` in the first ``cfg_clk`` cycle after the configuration reset ends (edge 7).
+``ID[3:0]`` must equal the ``NTONES`` that the case vectors were generated for.
+
+A watchdog ends a run after 3 ms of simulated time (``+limit_us`` changes it).
+A run prints ``BENCH PASS`` as its last line only if no check failed, and it stops with ``BENCH FAIL`` after 25 errors.
+
+Vectors
+=======
+
+The model writes one folder per case under ``tests/cases``.
+``cfg.hex`` holds the AXI4-Lite writes that load both channels' tables and registers, ending with the two ``CTRL`` writes that set ``ON``.
+``events.hex`` holds restarts and register writes, each tied to a word of one channel, and ``ch0.hex`` and ``ch1.hex`` hold the expected words from word 0 after each channel's start.
+
+The bench places every event on its exact edge, counted from the channel's start edge t0:
+
+* A restart of word w drives ``seq_frame`` and the tone bits of ``seq_restart`` in the word clock that ends at edge t0 + w - 1.
+* A register write used from word w presents AW and W together one ``cfg_clk`` cycle ahead, and fails if it is not accepted at edge t0 + w - 1.
+
+Outside the restarts of the case, ``seq_restart`` carries random bits with ``seq_frame`` low, and ``seq_frame`` rises at random with restart bits set only for channels that are off or in a word reset.
+The specification says that neither changes any output.
+
+Runs
+====
+
+``design.json`` lists twelve runs, each named by its ``+test`` plusarg.
+Review cases are those of the design review notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Run
+     - What it checks
+     - Review cases
+   * - ``workload``
+     - Both channels with every tone and shaped noise, twelve restarts (two in consecutive words, one of a disabled tone) and two ``CTRL`` writes, 3,000 words per channel compared. Prints ``FIGURE codes_per_clock`` over the window in which both channels run and ``FIGURE restart_latency_cycles`` as the worst restart latency at the pins, and fails if any restart takes other than 9 word clocks. This run gives the activity for power.
+     - DR-7
+   * - ``registers``
+     - Reset value of every address in both register windows. Write and read-back of every register with each byte strobe, all ones and all zeros, reserved bits and ignored address bits 1:0. ``ID`` and ``STATUS`` refuse writes. SLVERR and no change for 34 unmapped addresses, including tone registers beyond ``NTONES``. Table reads and gap writes answer SLVERR. AW and W apart in either order, B and R held. A write and a read of one register accepted on the same edge return the old value, and of one table word the read answers SLVERR. Linearizer entries changed in full, in the low byte and in the high byte, proved by the next stream, and a write on strobes 3:2 proved to change nothing. Every sine entry rewritten with random strobes and scrambled other bytes, proved by the stream. Table writes while ``ON`` is set answer SLVERR and are proved absent by later words that read those entries. ``STATUS`` while running and while a channel drains. ``test_mode`` puts ``clk`` on ``cfg_clk_o`` and holds off both resets.
+     - SR-4
+   * - ``onoff``
+     - ``ON`` written in either word clock of a ``cfg_clk`` cycle, stop mid-stream (valid falls after edge c + 2), restart from word 0 with the same stream, a table write issued right after ``ON`` is cleared and proved by the next stream, short ``ON`` pulses and quick toggles with ``STATUS`` read back to back throughout.
+     - DR-2, SR-4
+   * - ``reset_word``
+     - ``rst_n`` alone at its minimum length in either word clock of a ``cfg_clk`` cycle, with a write waiting for B and a read waiting for R across it: both responses arrive and stay high until taken, registers are kept and both channels restart from word 0 with start edge 4. A word reset with channel 1 off gives no valid on it, and a table write inside the reset completes. An access in the first ``cfg_clk`` cycle after the reset ends. The full ``seed_zero`` case before the resets.
+     - DR-2, DR-8, SR-1
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` alone at its minimum length in either word clock of a ``cfg_clk`` cycle, with AXI4-Lite valid held across the assertion (behind pending responses, and rising 1 ns before the reset with ready high). No handshake completes in the reset, every register returns to its default, both channels stop, the ``cfg_clk_o`` phase is kept, and a write and read presented during the reset are accepted together on the first edge after it ends. The tables survive, shown by restarting the channels.
+     - DR-3, DR-8
+   * - ``reset_both``
+     - Both resets at their minimum lengths, overlapping by 24.242 ns in either order, and released together, each asserted in either word clock of a ``cfg_clk`` cycle with AXI4-Lite valid held across it and the channels on (channel 1 off in one case). No false valid, ``cfg_clk_o`` first rises on edge 3 after a joint release, the first access falls on edge 7, and defaults are restored.
+     - DR-1, DR-3, DR-8, SR-3
+   * - ``reset_sweep``
+     - Each reset alone and both together, asserted in each of eight consecutive word clocks of a register write with a read beside it, and the configuration resets also in each word clock of a table write. Word resets leave the transfers complete, configuration resets drop them, and the channels are compared after each set.
+     - DR-3, SR-1, SR-5
+   * - ``tone_switch``
+     - Tones switched off and on mid-stream and ``NOISE_EN`` toggled by case events, 2,000 words per channel.
+     - DR-2
+   * - ``biquad_resonant``
+     - Resonant biquad (A1 = -1997, A2 = 983) at full-scale noise, state and output saturated, output gated while the state runs on.
+     - DR-4
+   * - ``live_write``
+     - ``INC``, ``START``, ``AMP``, ``NOISE_SCALE`` and every coefficient written while the channel runs, each on the edge of its word.
+     -
+   * - ``saturate``
+     - Codes clipped at both ends, clipped sine table with slopes past 65535.
+     -
+   * - ``fold_edges``
+     - Phases at the quadrant and index boundaries, random sine and linearizer tables, restarts in consecutive words.
+     -
+
+DR-5, DR-6 and DR-9 concern timing, capacitance and pin placement, which no simulation can show.
+The bench checks the function of the paths that they name (the E5 sum, the output registers and the port 1 reads, which ``single_tone`` and ``fold_edges`` use for code 1 and tone 1), and the timing and floorplan checks cover the rest.
+The four-state Icarus run of DR-1 and DR-2 is a script of its own.
+
+Readings of the documents
+=========================
+
+The bench fixes a few points where a rule had to be applied to a case that the documents do not spell out.
+
+* ``STATUS`` is taken at the edge at which AR is accepted, so it shows ``on_w`` and the valid flags as they stood before that edge.
+* A table write on a stopped channel answers one ``cfg_clk`` edge after it is accepted. A table write that answers SLVERR may answer at any delay, but every one must answer at the same delay.
+* With the two resets released apart, the divider restarts from the release of the first one, since it is cleared only while both are asserted.
+* The bench holds AXI4-Lite valid for two word clocks into a configuration reset, which the master rule does not allow, to show that the slave's ready outputs are low from the moment of assertion.
+
+Results
+=======
+
+Results on the RTL of the current checkout, from ``signoff run --only design,bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Runs passed
+     - 11 of 12 (``onoff`` fails, see below)
+   * - ``bench_codes_per_clock``
+     - 4.000 (11,980 codes in 2,995 word clocks)
+   * - ``bench_restart_latency_cycles``
+     - 9 on all 12 restarts at the pins
+   * - Processor time of all twelve runs
+     - 1.2 s
+
+With the ``STATUS`` read data left unchecked, all twelve runs pass, line and branch coverage are 97.3% and 97.0%, and 28 of 30 mutants over all modules and 19 of 20 in control logic are caught.
+The survivors are the reset value of a tone enable stage, the wait of a table write for a channel that has not yet stopped (which no sequence of AXI4-Lite transfers can reach, because the write that clears ``ON`` must complete first) and a clock gate enable.
+
+Known misses
+============
+
+``onoff`` fails on ``STATUS``, which the interface notes (Address map) define as ``on_w`` or any valid flag set, taken at the edge at which AR is accepted.
+When ``ON`` of a channel is written at ``cfg_clk`` edge c, ``on_w`` is 1 after edge c + 1, so a read accepted at edge c + 2 should return the channel's bit as 1.
+The RTL returns 0 (first at 194,111.6 ns: ``STATUS`` read on edge 16014, ``axi_rdata`` 0x00000000, expected 0x00000001).
+The mirror case is checked too: after ``ON`` is cleared at edge c the valid flags stay set until edge c + 2, and ``dl_chN_valid`` is still high in that word clock, so a read at edge c + 2 must return 1.
+The run is kept as it is and listed in ``tb/pending``, and it stops at its error limit before its last steps.
