@@ -149,7 +149,7 @@ Any address not listed answers SLVERR, and a write to it changes nothing.
      - ``STATUS``
      - RO
      - 0
-     - bit c: channel c active (``on_w`` or any valid flag set)
+     - bit c: channel c active (``on_w`` or any valid flag set), sampled on the word clock edge in the middle of each ``cfg_clk`` cycle, so a read accepted at ``cfg_clk`` edge k returns the state after word clock edge k - 2
    * - ch + 0x00
      - ``CTRL``
      - RW
@@ -227,7 +227,7 @@ Table windows
 Tables are written through port 0 of their SRAMs and cannot be read over AXI4-Lite; a read answers SLVERR.
 
 * A table write while the channel's ``ON`` bit is 1 answers SLVERR and writes nothing.
-* With ``ON`` at 0 the write waits until the channel has stopped (``on_w`` is 0 and no valid flag is set), then drives port 0 for one ``cfg_clk`` cycle, and answers OKAY. It waits at most two word clocks after ``ON`` was cleared.
+* With ``ON`` at 0 the write waits until the channel has stopped (the ``STATUS`` sample of the channel is 0), then drives port 0 for one ``cfg_clk`` cycle, and answers OKAY. Because the write that clears ``ON`` must complete first, a channel has always stopped by the time the next write is accepted, and the wait is a safeguard that no legal sequence reaches.
 * The SRAM contents are not reset by either reset, and a table write is not held off by a word-domain reset.
 * A configuration reset asserted while port 0 is being driven leaves the entry either unchanged or written; the response is dropped.
 

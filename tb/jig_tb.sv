@@ -246,6 +246,7 @@ module jig_tb;
   bit          cfg_sync1, cfg_sync2;
   bit          divider;
   bit          cfg_rise;            // the last edge raised cfg_clk
+  bit [1:0]    status_held;         // channel activity as the configuration side last sampled it
 
   bit          on_w [2];
   logic [8:1]  flags [2];
@@ -303,6 +304,7 @@ module jig_tb;
     cfg_sync2     = 0;
     divider       = 0;
     cfg_rise      = 0;
+    status_held   = '0;
     for (int c = 0; c < 2; c++) begin
       on_w[c]  = 0;
       flags[c] = '0;
@@ -311,10 +313,6 @@ module jig_tb;
     slave_reset();
     model_edge = edge_no;
     armed = 1;
-  endfunction
-
-  function automatic bit channel_stopped(input int c);
-    return !on_w[c] && flags[c] == '0;
   endfunction
 
   // DATA CHECK STATE
@@ -497,20 +495,23 @@ module jig_tb;
       cfg_clk_sync2 = cfg_clk_sync1;
       cfg_clk_sync1 = 1;
     end
+    for (int c = 0; c < 2; c++)
+      status[c] = on_w[c] || flags[c] != '0;
+
+    // activity is sampled on the word clock edge in the middle of each cfg_clk cycle
+    if (divider)
+      status_held = status;
+
     next_divider = (word_reset && cfg_clk_reset) ? 1'b0 : !divider;
     cfg_rise     = !divider && next_divider;
     divider      = next_divider;
 
     for (int c = 0; c < 2; c++)
-      status[c] = on_w[c] || flags[c] != '0;
-
-    for (int c = 0; c < 2; c++)
       word_step(c, word_reset, shadow[c][0][0] && !cfg_reset);
 
-    for (int c = 0; c < 2; c++)
-      stopped[c] = channel_stopped(c);
+    stopped = ~status_held;
     if (cfg_rise)
-      cfg_step(p, cfg_reset, status, stopped);
+      cfg_step(p, cfg_reset, status_held, stopped);
   endfunction
 
   function automatic void check_axi(input pins_t p);
