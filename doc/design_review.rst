@@ -58,7 +58,7 @@ First review
      - minor
      - A word reset that clears the xorshift state to zero stops the noise for good, and a model written from the same text agrees.
      - The start loads the state from the seed registers, whose default is not zero, and an all-zero seed is replaced by the default seed.
-     - ``seed_zero``; noise checked after each reset in the reset runs
+     - ``seed_zero`` case, used by the reset runs, so the noise is checked after each reset
    * - DR-9
      - minor
      - Port 1 address pins are spread over three macro sides, not only the far side. Address, mask and select pins carry a 0.04 ns transition limit that no cell meets at ss (124 pins).
@@ -102,3 +102,43 @@ Second review
      - Gating AXI4-Lite outputs directly with the word reset left -0.727 ns before any cell delay when the reset released mid-way through a ``cfg_clk`` cycle, and an assertion near a ``cfg_clk_o`` edge could split a handshake between master and slave.
      - Fixed with SR-1: the word reset does not gate the AXI4-Lite port. The configuration reset, which both sides share, still gates it asynchronously under a bounded ``set_max_delay``.
      - ``reset_word``, ``reset_sweep``; sign-off timing of the reset paths
+
+Review of the specification
+===========================
+
+The block specification and interface notes that came out of the two reviews changed the plan in places (channel stop, the AXI4-Lite reset rules, table writes), so they were reviewed again in the same way before the RTL was complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SP-1
+     - serious
+     - "Ready while no write is in progress" did not say when a write starts. Read one way, W was never accepted after an early AW and the port deadlocked; read the other way, a second AW replaced the first and a response was lost.
+     - ``axi_awready`` is high while no address is held and no response is pending, ``axi_wready`` likewise, and both rise at the B handshake.
+     - ``registers`` (AW before W, W before AW, both together)
+   * - SP-2
+     - serious
+     - ``cfg_clk_o`` is stopped during a combined reset, so a master whose reset needs an ACLK edge sees none, keeps AWVALID high, and the slave accepts that write after the reset.
+     - The interface notes require the master to drop VALID asynchronously with ``cfg_rst_n`` (the AXI reset rule), or to hold ``cfg_rst_n`` to the second ``cfg_clk_o`` edge after a combined reset.
+     - ``reset_both`` (ready and valid low at once, first access on edge 7)
+   * - SP-3
+     - minor
+     - A table entry of 65535 with full amplitude gives tones of -32768 and 32767, so the stated tone and sum ranges were one LSB short, and with three tones the sum reaches -131072.
+     - Ranges corrected. The sum still fits 18 bits, and the later ECO terms are 0 or +1, so the negative end needs no margin.
+     - Model self-check; ``saturate`` case
+   * - SP-4
+     - minor
+     - The start after ``rst_n`` alone was undefined by one clock, because ``on_w`` was not listed among the registers the reset clears.
+     - ``on_w`` is cleared by the word reset; the start edge is edge 4 and valid rises after edge 11.
+     - ``reset_word``
+   * - SP-5
+     - minor
+     - Table write latency and the effect of a configuration reset during the write were undefined.
+     - ``BVALID`` rises at the ``cfg_clk_o`` edge that ends the cycle in which port 0 is driven; an entry caught by the reset is either old or new.
+     - ``registers``, ``reset_sweep``
