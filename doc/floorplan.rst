@@ -5,7 +5,7 @@ Waiuku-JIG floorplan
 The block is a 1.6:1 rectangle with the two channels stacked north and south of a centre band.
 Each channel's three SRAMs stand in one row, sine table first at the west end, then the low and high byte linearizers.
 The configuration logic and every west pin sit in a band at the west end, and the ``dl_`` outputs leave through a narrow band at the east end.
-All figures below are from the first synthesis with ``NTONES`` = 2 and are recomputed by ``flow/floorplan.tcl`` on every run.
+All figures below are from the current synthesis with ``NTONES`` = 2 and are recomputed by ``flow/floorplan.tcl`` on every run, so they will move a little until the RTL is frozen.
 
 Outline
 =======
@@ -19,53 +19,91 @@ The die adds two rows (5.44 um) at the top and bottom and 1.6 times that at the 
    * - Item
      - Value
    * - Synthesized standard cells
-     - 68,011 cells, 346,093 um2
+     - 62,736 cells, 320,962 um2
    * - Macros
      - 2 x 32x256 (190,713 um2 each), 4 x 8x1024 (203,273 um2 each), 1,194,518 um2 in all
    * - Core target, (cells + macros) / 0.48
-     - 3,209,606 um2
+     - 3,157,250 um2
    * - Core
-     - 2,267.34 x 1,417.12 um (3.213 mm2, rows rounded to 2.72 um), 47.9% starting utilization
+     - 2,245.72 x 1,403.52 um (3.152 mm2, rows rounded to 2.72 um), 48.1% starting utilization
    * - Die
-     - 2,284.82 x 1,428.00 um (3.263 mm2), 1.600:1
+     - 2,263.20 x 1,414.40 um (3.201 mm2), 1.600:1
 
-The macros take 37% of the core and their 20 um halos another 7%, so the standard cells fill about a fifth of what is left at the start.
-Taps add 24,003 cells (30,033 um2).
+The macros take 38% of the core and their 20 um halos another 7%, so the synthesized cells fill about a fifth (18.5%) of what is left.
+Taps add 23,070 cells (28,865 um2).
 
 Bands
 =====
 
-The free width beside a row of macros (877 um) is shared in the ratio 300 : 480 : 75 : 95 among the west band, the tone 1 column, the channel between the linearizers and the east band.
-The free height beside the two rows (524 um) is shared 138.5 : 296 : 138.5 among the south band, the centre band and the north band.
-Those are the planned sizes at the 2,340 um estimate, scaled to the real outline.
+The free width beside a row of macros (855 um) is shared in the ratio 300 : 480 : 75 : 95 among the west band, the middle column, the channel between the linearizers and the east band.
+The free height beside the two rows (511 um) is shared 138.5 : 296 : 138.5 among the south band, the centre band and the north band.
+At an outline of 2,340 um these shares give bands of 300, 480, 75 and 95 um and of 138.5, 296 and 138.5 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Band
-     - Extent (core coordinates of the die, um)
-     - Contents
+     - Extent (die coordinates, um)
+     - Contents after placement
    * - West band
-     - x 8.7 to 286
-     - AXI4-Lite slave, configuration registers, sequencer inputs, clock divider, test clock mux and reset synchronizers
+     - x 8.7 to 278.4
+     - AXI4-Lite slave, configuration registers, most of both noise generators, tone 0 phase and address logic at the sine tables' west pins, clock divider, test clock mux, reset synchronizers, sequencer inputs
    * - Centre band
-     - y 580 to 852
-     - port 0 logic of both channels: tone 0, noise, biquads, E5 sums, modulators, code 0 output registers
-   * - Tone 1 column
-     - x 766 to 1,209, in each macro row's height
-     - tone 1 datapath, fed from the sine SRAM's port 1 on its east and south sides
+     - y 573.5 to 837.7
+     - configuration registers and the rest of the noise generators in its west half, both biquads and the E5 sums in its east half up to x = 1,100, the code 0 output registers at the linearizer read pins
+   * - Middle column
+     - x 758.2 to 1,190.2, in each macro row's height
+     - tone 0 interpolation and amplitude beside the sine table's south pins, the modulator and channel control at the low byte linearizer's west (port 0) pins
    * - Channel between the linearizers
-     - x 1,664 to 1,733 (69 um, 29 um of rows between the halos)
+     - x 1,645.5 to 1,712.8 (67 um, 27 um of rows between the halos)
      - pin drivers only, soft blockages elsewhere
    * - North band
-     - y 1,298 to 1,423
-     - channel 0 code 1 output registers, port 1 address drivers
+     - y 1,284.2 to 1,409.0
+     - channel 0 tone 1, at the sine table's port 1 read pins, and channel 0 code 1 output registers
    * - South band
-     - y 5 to 134
-     - channel 1 code 1 output registers, port 1 address drivers
+     - y 5.4 to 127.0
+     - the same for channel 1
    * - East band
-     - x 2,189 to 2,276 (67 um of rows outside the halo)
+     - x 2,168.1 to 2,254.5 (66 um of rows outside the halo)
      - output buffers and the 66 ``dl_`` pins
+
+Tone 1 stands in the outer band rather than in the column, because the sine table's port 1 read data (``dout1``) leaves from the side away from the centre band.
+The east half of the centre band and the north and south bands over the linearizers hold only the E8 registers and the ``dl_`` buffers.
+That space is the price of the 48% rule with six large macros, and it leaves room for the clock tree, hold buffers and the ECOs.
+
+Global placement is timing driven at a target density of 0.5, which packs each unit at about half density next to its neighbours and leaves the rest of the free area empty.
+The global router finds no overflow on met1 to met4 at that density (21.7% of the resources used), but it detours enough nets that setup at global route is several nanoseconds worse than the placement estimate, see the run records.
+
+Placement picture
+-----------------
+
+``make place-image`` draws ``build/flow/place.png`` from the placed database, one colour a unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Colour
+     - Unit
+   * - grey blocks
+     - SRAMs
+   * - blue
+     - AXI4-Lite slave and configuration registers
+   * - dark orange, light orange, brown
+     - tone 0, tone 1, tone 2
+   * - green
+     - noise
+   * - red
+     - biquad
+   * - purple
+     - modulator
+   * - yellow green
+     - channel control and E5 sum
+   * - cyan
+     - linearizer output registers
+   * - light grey
+     - port, repair and tie cells
+   * - magenta outlines
+     - soft blockages
 
 Macros
 ======
@@ -87,27 +125,27 @@ A macro nearer than 34 um to a core edge (20 um halo plus the 14 um shortest row
    * - ``u_channel0/u_sine_a/u_macro``
      - 32x256
      - R0
-     - (286.12, 852.20), (765.90, 1,249.70)
+     - (278.43, 838.40), (758.21, 1,235.90)
    * - ``u_channel0/u_linearizer/u_low/u_macro``
      - 8x1024
      - R0
-     - (1,208.88, 851.54), (1,664.18, 1,298.00)
+     - (1,190.19, 837.74), (1,645.49, 1,284.20)
    * - ``u_channel0/u_linearizer/u_high/u_macro``
      - 8x1024
      - R0
-     - (1,733.28, 851.54), (2,188.58, 1,298.00)
+     - (1,712.75, 837.74), (2,168.05, 1,284.20)
    * - ``u_channel1/u_sine_a/u_macro``
      - 32x256
      - MX
-     - (286.12, 182.90), (765.90, 580.40)
+     - (278.43, 176.00), (758.21, 573.50)
    * - ``u_channel1/u_linearizer/u_low/u_macro``
      - 8x1024
      - MX
-     - (1,208.88, 133.94), (1,664.18, 580.40)
+     - (1,190.19, 127.04), (1,645.49, 573.50)
    * - ``u_channel1/u_linearizer/u_high/u_macro``
      - 8x1024
      - MX
-     - (1,733.28, 133.94), (2,188.58, 580.40)
+     - (1,712.75, 127.04), (2,168.05, 573.50)
 
 SRAM pins
 ---------
@@ -141,8 +179,8 @@ Sides are those of the LEF (R0); under MX north and south swap, and the met3 pin
    * - ``addr1[3:1]``, ``csb1``
      - east, y 68 to 83 and 382
      - met3
-     - tone 1 column
-     - tone 1 column
+     - middle column
+     - middle column
    * - ``addr1[7:4]``
      - south, x 414 to 416
      - met4
@@ -170,8 +208,8 @@ Sides are those of the LEF (R0); under MX north and south swap, and the met3 pin
    * - ``clk0``, ``csb0``, ``web0``, ``addr0[9:3]``
      - west, y 42 to 185
      - met3
-     - tone 1 column (low), channel (high)
-     - tone 1 column (low), channel (high)
+     - middle column (low), channel (high)
+     - middle column (low), channel (high)
    * - ``addr1[2:0]``, ``dout1[7:0]``
      - north, x 128 to 384
      - met4
@@ -200,6 +238,8 @@ Keep-outs
 * The linearizer output registers (E8) and their zeroing gates are moved against the read data pins that feed them after global placement and legalized there.
   A read data pin drives at most 27.6 fF.
   A fence region around them made the global placer diverge, so they are not fenced.
+* The placer keeps each biquad and each modulator in one cluster around its state registers (the modulators about 60 x 120 um at the low byte linearizer's west pins), so no region is set for them.
+  The local density around the biquads and E5 sums, which must stay below 65% for the ECOs, is not measured yet.
 
 Pins
 ====
@@ -214,7 +254,7 @@ Every pin is on met3, placed by ``flow/pins.tcl`` from name patterns.
      - Place
    * - ``clk``
      - west
-     - mid-height (713.66 um)
+     - mid-height (707.54 um, the met3 track nearest the die's 707.20 um)
    * - ``cfg_clk_o``, ``seq_frame``, ``seq_restart``, ``axi_aw*``, ``axi_w*``, ``axi_b*``
      - west
      - upwards from ``clk`` at a 2.72 um pitch

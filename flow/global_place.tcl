@@ -1,0 +1,95 @@
+source flow/load.tcl
+read_db $flow_dir/2_5_scan.odb
+read_timing_setup
+
+# CELL CHOICE
+set_dont_use {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}
+
+# The forwarding buffer is kept as written, or remove_buffers would take it out. The clock gates
+# and the test clock mux stay free: dont_touch on them stops the resizer from buffering scan_en
+# to their SCE pins (RSZ-3006).
+set block [ord::get_db_block]
+set forward [$block findInst u_clkgen/u_forward]
+$forward setDoNotTouch 1
+
+# BUFFERS
+# Synthesis buffers go, the resizer buffers again against placed wires; ports get their own.
+remove_buffers
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+# PLACE_DENSITY overrides the target for trial runs
+set density 0.5
+if { [info exists ::env(PLACE_DENSITY)] } {
+  set density $::env(PLACE_DENSITY)
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -timing_driven -density $density
+
+# LINEARIZER OUTPUT REGISTERS
+# The E8 registers and their zeroing gates are moved against the SRAM data pins that feed them,
+# because a read data pin drives at most 27.6 fF, far less than a wire to the east band. A fence
+# region around them made the placer diverge (GPL-0305), so they are moved here and legalized
+# with the rest.
+proc is_flop { inst } {
+  string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]
+}
+
+# Cells from a data pin forward to the first register, through at most three gates
+proc data_pin_cells { net depth } {
+  set cells {}
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if { ![$sink isInputSignal] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    lappend cells $inst
+    if { [is_flop $inst] || $depth == 0 } {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        set cells [concat $cells [data_pin_cells [$output getNet] [expr { $depth - 1 }]]]
+      }
+    }
+  }
+  return $cells
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr { round(20 * $dbu) }]
+set row_height [expr { round(2.72 * $dbu) }]
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || ![string match *linearizer* [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if { ![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+    if { [$pin yMin] > ([$box yMin] + [$box yMax]) / 2 } {
+      set y [expr { [$box yMax] + $halo + $row_height }]
+    } else {
+      set y [expr { [$box yMin] - $halo - 2 * $row_height }]
+    }
+    foreach cell [lsort -unique [data_pin_cells [$iterm getNet] 3]] {
+      $cell setLocation [expr { $x - [[$cell getMaster] getWidth] / 2 }] $y
+      incr moved
+    }
+  }
+}
+puts "DATA PINS $moved cells moved against the linearizer read data pins"
+
+source flow/scan_stitch.tcl
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_design_area
+
+write_db $flow_dir/3_1_global_place.odb

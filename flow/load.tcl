@@ -1,0 +1,39 @@
+set_thread_count 8
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set liberty_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set flow_dir build/flow
+if { [info exists ::env(FLOW_DIR)] } {
+  set flow_dir $::env(FLOW_DIR)
+}
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
+
+# CORNERS
+# The SRAMs ship a typical view only, which stands in at both corners.
+define_corners slow fast
+read_liberty -corner slow $liberty_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $liberty_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach master $sram_masters {
+  read_liberty -corner slow build/views/lib/$master.lib
+  read_liberty -corner fast build/views/lib/$master.lib
+}
+
+# CONSTRAINTS
+proc read_timing_setup { } {
+  global platform_dir sram_masters
+  read_sdc constraints/jig_func.sdc
+  source $platform_dir/setRC.tcl
+
+  # scan_en is left free in the flow, so that the resizer buffers its 2,000 loads and shift
+  # paths are repaired too. Sign-off holds it at 0 in the functional mode.
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 6.0 -clock clk [get_ports scan_en]
+
+  # 5% on-chip variation on cells and nets, 10% on the typical-only SRAM views
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  foreach master $sram_masters {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$master]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$master]
+  }
+}

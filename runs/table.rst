@@ -1,0 +1,136 @@
+=========
+Run table
+=========
+
+Every run is ``NTONES`` = 2 at the slow corner (ss, 100 C, 1.60 V) with 5% OCV on cells and nets and 10% on the SRAMs, on 8 threads.
+Setup figures before the clock tree use ideal clocks and placement parasitics.
+Hold, global route overflow and DRC are not measured before the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth sizing (4 runs)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 272,032 to 419,479 um2 of cells
+     - Synthesis size and the choice of NTONES
+   * - fence regions
+     - global placement, stopped (GPL-0305)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Fence regions at the linearizer data pins
+   * - first placement
+     - detailed placement
+     - -0.601 [1]
+     - -21.15 [1]
+     - not run
+     - not run
+     - not run
+     - 409,034 um2 of cells, die 3.263 mm2
+     - Scan enable left unbuffered
+   * - scan_en dont_touch
+     - global placement, stopped (RSZ-3006)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Scan enable left unbuffered
+   * - scan_en buffered
+     - detailed placement
+     - -0.459 [1]
+     - -6.24 [1]
+     - not run
+     - not run
+     - not run
+     - 402,520 um2, die 3.263 mm2
+     - Scan enable left unbuffered
+   * - ABC speed script
+     - setup repair, stopped
+     - -6.34
+     - -1,486
+     - not run
+     - not run
+     - not run
+     - die 3.176 mm2
+     - ABC script against placed timing
+   * - scan_en timed, supplies joined
+     - detailed placement
+     - -0.665 [1]
+     - -7.19 [1]
+     - not run
+     - not run
+     - not run
+     - 402,805 um2, die 3.263 mm2
+     - Stale slack in the placing session
+   * - new RTL, -noabc
+     - detailed placement
+     - -0.066
+     - -0.279
+     - not run
+     - not run
+     - not run
+     - 362,117 um2, die 3.238 mm2
+     - Booth-encoded multipliers
+   * - new RTL, -noabc -booth
+     - detailed placement
+     - -0.040
+     - -0.040
+     - not run
+     - not run
+     - not run
+     - 356,208 um2, die 3.226 mm2
+     - Booth-encoded multipliers
+   * - earlier RTL, -booth, make place
+     - detailed placement, global route estimate
+     - -0.040 (-4.63 at global route)
+     - -0.040 (-292.6 at global route)
+     - not run
+     - 0
+     - not run
+     - 356,208 um2, die 3.226 mm2
+     - Global route estimate of the placement
+   * - density 0.4, scratch
+     - detailed placement, global route estimate
+     - -0.068 (-3.75 at global route)
+     - -0.453 (-284.7 at global route)
+     - not run
+     - 0
+     - not run
+     - 370,074 um2, die 3.226 mm2
+     - Global route estimate of the placement
+   * - flow as committed, last RTL edit
+     - detailed placement
+     - -0.010
+     - -0.017
+     - not run
+     - not run
+     - not run
+     - 347,336 um2, die 3.201 mm2
+     - Run table (this page)
+
+[1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
+
+Runtimes on 8 threads: synthesis 35 to 55 s, floorplan to scan replacement 15 s, global placement 2.5 to 3.5 min, placement with repair 1.5 to 5 min, the whole ``make place`` from a clean build 4.5 to 10.5 min.
+The RTL changed three times during these runs, which moved the synthesized size from 68,011 to 62,736 cells.
+The last run is the committed flow on the last RTL edit: 62,736 synthesized cells and 64,195 placed (23,070 taps apart), 49.8% utilization of the core with the macros and taps, two failing endpoints (-0.010 ns, TNS -0.017 ns), 4 slew and 6 capacitance violations, and 4.22 ns of setup slack into the E5 sums.
+The biquad output register keeps only 0.004 ns of the 1.0 ns that ECO B needs.
+The global route estimate was not repeated on this database.
