@@ -1,11 +1,14 @@
-NTONES  ?= 2
+NTONES  ?= 1
 THREADS ?= 8
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model-test cases bench mutants early floorplan-check signoff clean
+include flow.mk
+include checks.mk
+
+.PHONY: all ci model-test cases bench mutants early signoff clean
 
 all: place
 
@@ -21,12 +24,15 @@ bench:
 	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) --only mutants --out build/signoff/mutants
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) --only coverage,mutants --out build/signoff/mutants
+
+# CONSTRAINTS ON THE PLACED DATABASE
+early: $(FLOW_DIR)/3_1_global_place.odb
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) --early $(FLOW_DIR)/3_1_global_place.odb --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench mutants flow-ci early floorplan-check
+ci: model-test xsim bench mutants flow-ci early floorplan-check
 
-include flow.mk
 
 clean:
 	rm -rf build/flow build/signoff build/views

@@ -16,7 +16,10 @@ Sizing
 ``NTONES`` sets the tones per channel (1 to 3).
 Throughput does not depend on it.
 With ``NTONES`` = 3 each channel has a second sine SRAM, so the macro count is six with two tones and eight with three.
-The value used for the block is chosen from the first synthesis, as the value that comes nearest to 38,000 placed cells; the reasoning is kept in the run records.
+The value is the one that comes nearest to 38,000 placed cells.
+The first synthesis gave 52,800, 68,000 and 83,200 cells for one, two and three tones (about 50,000, 64,000 and 79,000 placed), so the block is built with ``NTONES`` = 1.
+Each channel then has one tone, and port 1 of its sine SRAM is unused (its select is held inactive).
+The run records give the figures and the synthesis script that sets them.
 
 Datapath
 ========

@@ -143,3 +143,38 @@ When ``ON`` of a channel is written at ``cfg_clk`` edge c, ``on_w`` is 1 after e
 The RTL returns 0 (first at 194,111.6 ns: ``STATUS`` read on edge 16014, ``axi_rdata`` 0x00000000, expected 0x00000001).
 The mirror case is checked too: after ``ON`` is cleared at edge c the valid flags stay set until edge c + 2, and ``dl_chN_valid`` is still high in that word clock, so a read at edge c + 2 must return 1.
 The run is kept as it is and listed in ``tb/pending``, and it stops at its error limit before its last steps.
+
+Four-state run and scan shift
+=============================
+
+Two scripts cover what the bench and sign-off leave out: the four-state Icarus run of DR-1 and DR-2, and a shift through every scan chain of the placed netlist, which sign-off does not trace.
+Each has a ``-bad`` target that runs it on a deliberately broken input and must exit non-zero.
+
+Four-state run
+--------------
+
+``make xsim`` (``checks/xsim/run_xsim.py``) builds ``checks/xsim/jig_xsim_tb.sv`` with the RTL of ``design.json`` at its default ``NTONES`` in Icarus.
+The kit cells in the RTL come from the kit's cell Verilog (``FUNCTIONAL``).
+The kit's SRAM models do not elaborate in Icarus, so ``checks/xsim/sram_models.v`` stands in for them with the same ports and timing: inputs taken on the rising edge, ``dout`` unknown from 1 ns after it, reads and writes on the falling edge with read data 3 ns later, and memory unknown until written.
+
+* Both resets are driven low from time zero with every other input known, ``clk`` runs at 12.121 ns, and both resets are released together after eight word clocks.
+* From edge 20 after the release, ``cfg_clk_o``, the five AXI4-Lite ready and valid outputs and ``dl_chN_valid`` are sampled 1 ns after each ``clk`` edge and 0.2 ns before each rising edge and must be 0 or 1, and ``dl_chN_data`` must be 0 while its valid is low.
+  ``cfg_clk_o`` must first rise on edge 3 and then on every second edge.
+* After 400 word clocks an AXI4-Lite master on ``cfg_clk_o`` reads ``ID``, writes linearizer entry 512 of both channels and sine entry 0, and sets ``ON`` and ``NOISE_EN`` of channel 0 with every tone and of channel 1 with none.
+  With amplitudes and noise scale at 0 both codes are 0, so ``dl_chN_data`` must read entry 512 in both halves while valid is high.
+  Valid must rise after edge c + 9 and, once ``ON`` is cleared, fall after edge c + 2.
+* Any error, a handshake that does not complete or the 200 us watchdog gives ``XSIM FAIL`` and a non-zero exit.
+
+``make xsim-bad`` runs the bench on a copy of ``jig_clkgen.sv`` whose divider clear is tied low, the failure of DR-1.
+A second bad input, the word reset taken out of the channel and tone gate enables, does not show at the pins, because the start clears the pipeline before the first valid word reaches E5; it was not kept.
+
+Scan shift
+----------
+
+``make scan-sim`` (``checks/scan/run_scan.py``) writes the netlist of ``3_place.odb`` with OpenROAD and checks ``scan_chains.txt`` against it: every scan flop on exactly one chain, one chain for each ``scan_in`` bit, and lengths equal within one.
+``checks/scan/jig_scan_tb.sv`` then simulates the netlist in Icarus with the kit's cell models at a unit clock-to-output delay and the SRAMs as port stubs, at 40 ns, with ``test_mode`` and ``scan_en`` at 1 and both resets high.
+It shifts a pseudo-random pattern of the longest chain plus 64 bits into every chain, and the delay at which each ``scan_out`` repeats its ``scan_in`` must equal the chain's length.
+One capture clock with ``scan_en`` at 0 follows, and the shift is repeated with a new pattern.
+Chain count and lengths are read from the chain file and the netlist.
+
+``make scan-sim-bad`` ties the scan input of the middle flop of chain 3 (``SCAN_CUT_CHAIN``) low in a copy of the netlist.

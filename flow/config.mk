@@ -3,7 +3,7 @@ export PLATFORM         = sky130hd
 export DESIGN_NAME      = jig_top
 export DESIGN_NICKNAME  = jig
 
-NTONES ?= 2
+NTONES ?= 1
 export VERILOG_FILES      = $(foreach file,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(abspath $(file)))
 export VERILOG_TOP_PARAMS = NTONES $(NTONES)
 export SYNTH_HDL_FRONTEND = slang

@@ -1,6 +1,6 @@
 // Waiuku-JIG dual-channel jitter synthesizer.
 module jig_top #(
-  parameter int NTONES = 2
+  parameter int NTONES = 1
 ) (
   input  logic                clk,
   input  logic                rst_n,
