@@ -15,7 +15,8 @@ SRAM_VIEWS  := $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kb
   build/views/lef/$(macro).lef build/views/lib/$(macro).lib)
 STAGE_SETUP := flow/load.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan global-place place flow-ci floorplan-check floorplan-check-fault place-image FORCE
+.PHONY: synth floorplan global-place place cts global-route route final flow-ci floorplan-check floorplan-check-fault \
+  place-image route-image FORCE
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its inputs change, so a stage reruns on new
@@ -38,6 +39,16 @@ $(STAMP_DIR)/global_place.sha: $(FLOW_DIR)/2_5_scan.odb flow/global_place.tcl fl
 	$(stamp)
 $(STAMP_DIR)/place.sha: $(FLOW_DIR)/3_1_global_place.odb flow/place.tcl flow/report_place.tcl \
   $(STAGE_SETUP) FORCE
+	$(stamp)
+$(STAMP_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/cts_shift.tcl flow/report_stage.tcl \
+  $(STAGE_SETUP) constraints/jig_shift.sdc FORCE
+	$(stamp)
+$(STAMP_DIR)/global_route.sha: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/report_stage.tcl \
+  $(STAGE_SETUP) FORCE
+	$(stamp)
+$(STAMP_DIR)/detail_route.sha: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(STAGE_SETUP) FORCE
+	$(stamp)
+$(STAMP_DIR)/finish.sha: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/report_stage.tcl $(STAGE_SETUP) FORCE
 	$(stamp)
 
 # SRAM VIEWS
@@ -80,6 +91,57 @@ $(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/place.sha
 	rm -f $@
 	$(OPENROAD) -no_init -log $(FLOW_DIR)/place.log -exit flow/place.tcl
 	$(OPENROAD) -no_init -log $(FLOW_DIR)/report_place.log -exit flow/report_place.tcl
+
+# CLOCK TREE
+# The tree, its repair in the functional mode, then hold again in the shift mode
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
+	rm -f $@ $(FLOW_DIR)/4_1_cts.odb
+	$(OPENROAD) -no_init -log $(FLOW_DIR)/cts.log -exit flow/cts.tcl
+	$(OPENROAD) -no_init -log $(FLOW_DIR)/cts_shift.log -exit flow/cts_shift.tcl
+	REPORT_STAGE=cts $(OPENROAD) -no_init -log $(FLOW_DIR)/report_cts.log -exit flow/report_stage.tcl
+
+# ROUTING
+global-route: $(FLOW_DIR)/5_1_grt.odb
+
+$(FLOW_DIR)/5_1_grt.odb: $(STAMP_DIR)/global_route.sha
+	rm -f $@
+	$(OPENROAD) -no_init -log $(FLOW_DIR)/global_route.log -exit flow/global_route.tcl
+	REPORT_STAGE=grt $(OPENROAD) -no_init -log $(FLOW_DIR)/report_grt.log -exit flow/report_stage.tcl
+
+route: $(FLOW_DIR)/5_2_route.odb
+
+$(FLOW_DIR)/5_2_route.odb: $(STAMP_DIR)/detail_route.sha
+	rm -f $@
+	$(OPENROAD) -no_init -log $(FLOW_DIR)/detail_route.log -exit flow/detail_route.tcl
+
+# FINAL DATABASE AND GDS
+# The KLayout technology names its LEFs relative to the DEF's folder, so the DEF is streamed
+# from results/ next to it; from elsewhere the GDS would lose its vias.
+final: $(FLOW_DIR)/results/6_final.gds
+
+$(FLOW_DIR)/results/6_final.odb: $(STAMP_DIR)/finish.sha
+	rm -f $@
+	$(OPENROAD) -no_init -log $(FLOW_DIR)/finish.log -exit flow/finish.tcl
+	REPORT_STAGE=final $(OPENROAD) -no_init -log $(FLOW_DIR)/report_final.log -exit flow/report_stage.tcl
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(filter %.lef,$(SRAM_VIEWS))
+STREAM_GDS   := $(wildcard $(PLATFORM_DIR)/gds/*.gds) \
+  $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8,\
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+
+$(FLOW_DIR)/results/6_final.gds: $(FLOW_DIR)/results/6_final.odb
+	mkdir -p $(FLOW_DIR)/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	  --output $(FLOW_DIR)/objects/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FLOW_DIR)/results
+	$(KLAYOUT) -zz -rd design_name=jig_top -rd in_def=$(FLOW_DIR)/results/6_final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_DIR)/objects/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/gds.log
+	@! grep -E "^\[ERROR\]|not found" $(FLOW_DIR)/gds.log
 
 place-image: $(FLOW_DIR)/place.png
 

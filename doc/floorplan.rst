@@ -71,8 +71,8 @@ Tone 1 stands in the outer band rather than in the column, because the sine tabl
 The east half of the centre band and the north and south bands over the linearizers hold only the E8 registers and the ``dl_`` buffers.
 That space is the price of the 48% rule with six large macros, and it leaves room for the clock tree, hold buffers and the ECOs.
 
-Global placement is timing driven at a target density of 0.5, which packs each unit at about half density next to its neighbours and leaves the rest of the free area empty.
-The global router finds no overflow on met1 to met4 at that density (21.7% of the resources used), but it detours enough nets that setup at global route is several nanoseconds worse than the placement estimate, see the run records.
+Global placement is timing and routability driven at a target density of 0.5, and sees the global router's layer adjustments.
+The band between the two sine tables carries all west-to-east traffic on met1 and met3, and the placer inflates the cells there so that fewer nets are detoured round the tables.
 
 Placement picture
 -----------------
@@ -292,3 +292,34 @@ A chain runs east along the upper half of its stripe and back west along the low
 Both clocks' registers share chains, because ``test_mode`` puts ``clk`` on the ``cfg_clk`` tree.
 No chain ends on the first stage of a reset synchronizer.
 The chain order is written to ``build/flow/scan_chains.txt`` for the shift simulation.
+
+Clock tree
+==========
+
+``flow/cts.tcl`` builds the tree with ``clock_tree_synthesis`` from clkbuf_4, clkbuf_8 and clkbuf_16, in leaves of up to 20 flops within 50 um, which holds the leaf pins under the SDC's clock slew limit of 0.5 ns at ss.
+The four clock gates (``sdlclkp``) are sinks with their own subtrees, balanced by level.
+The tree has no non-default rule, since one stops the later timing repair.
+
+The tree is then reworked at its root:
+
+* A clkbuf_16 beside the ``clk`` pin (``clkbuf_port``) drives the tree's root buffer, which the builder places at the centre of the sinks.
+* The divide-by-two register and the test clock mux's ``clk`` input hang on that buffer, and the mux takes the divider's output directly. The divider is an sdfxtp_4 and the mux a mux2_8. The builder's delay buffers ahead of the ``cfg_clk`` tree are removed.
+* ``cfg_clk_o`` is taken from the leaf net of the AXI4-Lite register nearest to the forwarding buffer, so the pin runs with the registers that the AXI4-Lite budgets count against.
+
+In ``shift`` the mux passes ``clk`` from the same point, so the configuration registers are clocked earlier by the divider's clock-to-Q, and ``flow/cts_shift.tcl`` repairs hold again with the shift constraints.
+After the tree the SDC is read again with ``clock_tree_built`` set, so the port budgets count from the registers' mean arrival.
+The ECO guard band (0.364 ns plus the reserve as setup uncertainty on the E5 sum and biquad output registers) is applied in every repair and left out of the reports.
+
+The figures of the first builds (insertion, skew, the ``cfg_clk`` balance and the SRAM clock pins) are in the run records.
+The SRAM clock pins are still built as a separate macro tree, which put one pin 0.96 ns from the word clock mean and the sine tables' ``clk1`` at 0.75 ns of slew; hanging them on the register tree is the next change.
+
+Routing
+=======
+
+Signals are routed on met1 to met4 and clocks on met3 and met4.
+met5 carries only the supply.
+The global router's capacity is reduced by 0.45 on met1, 0.35 on met2 and 0.1 on met3 and met4, which leaves met1 and met2 room for pin access under the rails and beside the SRAM pin fields.
+After global routing the timing is repaired with the routed parasitics, and antennas with ``repair_antennas -ratio_margin 30``.
+
+Decap cells are placed before detailed routing, so that wires keep their spacing to them, and fill cells after it.
+The GDS is streamed with KLayout from the DEF in ``build/flow/results``, next to which the technology file finds its LEFs, with the kit's cell GDS and the SRAM GDS of the PDK.

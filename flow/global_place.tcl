@@ -1,6 +1,7 @@
 source flow/load.tcl
 read_db $flow_dir/2_5_scan.odb
 read_timing_setup
+set_eco_guard_band
 
 # CELL CHOICE
 set_dont_use {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}
@@ -24,7 +25,16 @@ if { [info exists ::env(PLACE_DENSITY)] } {
   set density $::env(PLACE_DENSITY)
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density $density
+
+# The band between the two sine tables carries all horizontal traffic from the west band and is
+# filled with logic, so the router detoured nets around the tables (up to twice their length).
+# The placer sees the router's layer adjustments and inflates cells where it congests.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_placement -timing_driven -routability_driven -density $density
 
 # LINEARIZER OUTPUT REGISTERS
 # The E8 registers and their zeroing gates are moved against the SRAM data pins that feed them,

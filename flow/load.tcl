@@ -19,15 +19,17 @@ foreach master $sram_masters {
 }
 
 # CONSTRAINTS
-proc read_timing_setup { } {
+proc read_timing_setup { {mode func} } {
   global platform_dir sram_masters
-  read_sdc constraints/jig_func.sdc
+  read_sdc constraints/jig_$mode.sdc
   source $platform_dir/setRC.tcl
 
   # scan_en is left free in the flow, so that the resizer buffers its 2,000 loads and shift
   # paths are repaired too. Sign-off holds it at 0 in the functional mode.
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay 6.0 -clock clk [get_ports scan_en]
+  if { $mode eq "func" } {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 6.0 -clock clk [get_ports scan_en]
+  }
 
   # 5% on-chip variation on cells and nets, 10% on the typical-only SRAM views
   set_timing_derate -early 0.95
@@ -35,5 +37,22 @@ proc read_timing_setup { } {
   foreach master $sram_masters {
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$master]
     set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$master]
+  }
+}
+
+# ECO GUARD BAND
+# The two planned ECOs add logic ahead of the E5 sums and the biquad output registers, which must
+# keep 2.5 and 1.0 ns of setup slack at ss. Every repair sees that reserve as extra setup
+# uncertainty on those registers' clock pins (0.364 ns is the word clock's own). A pin
+# uncertainty replaces the clock's for hold too, so the hold value is set again. Reports leave it
+# out and print the reserve instead.
+proc set_eco_guard_band { } {
+  foreach {pattern reserve} {
+    u_channel*/sum_e5*/CLK 2.5
+    u_channel*/u_biquad/filter_out*/CLK 1.0
+  } {
+    set pins [get_pins $pattern]
+    set_clock_uncertainty -setup [expr { 0.364 + $reserve }] $pins
+    set_clock_uncertainty -hold 0.05 $pins
   }
 }

@@ -1,6 +1,7 @@
 source flow/load.tcl
 read_db $flow_dir/3_1_global_place.odb
 read_timing_setup
+set_eco_guard_band
 set_dont_use {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}
 
 # ELECTRICAL REPAIR

@@ -2,9 +2,10 @@
 Run table
 =========
 
-Every run is ``NTONES`` = 2 at the slow corner (ss, 100 C, 1.60 V) with 5% OCV on cells and nets and 10% on the SRAMs, on 8 threads.
+The runs up to the last RTL edit are ``NTONES`` = 2 and the later ones ``NTONES`` = 1, all at the slow corner (ss, 100 C, 1.60 V) with 5% OCV on cells and nets and 10% on the SRAMs, on 8 threads.
 Setup figures before the clock tree use ideal clocks and placement parasitics.
 Hold, global route overflow and DRC are not measured before the clock tree and routing.
+Hold is at the fast corner (ff, -40 C, 1.95 V).
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +127,60 @@ Hold, global route overflow and DRC are not measured before the clock tree and r
      - not run
      - 347,336 um2, die 3.201 mm2
      - Run table (this page)
+   * - ``NTONES`` = 1, make place
+     - detailed placement
+     - -0.046
+     - -0.114
+     - not run
+     - not run
+     - not run
+     - 270,770 um2, die 3.055 mm2
+     - ECO reserve as guard band
+   * - ECO guard band
+     - detailed placement, global route estimate
+     - -0.039 (-2.056 at global route)
+     - -0.101 (-145.4 at global route)
+     - not run
+     - 0
+     - not run
+     - die 3.055 mm2
+     - Setup loss between placement and route
+   * - routability-driven global placement
+     - detailed placement, global route estimate
+     - -0.071 (-1.617 at global route)
+     - -0.598 (-136.5 at global route)
+     - not run
+     - 0
+     - not run
+     - 288,317 um2, die 3.055 mm2
+     - Setup loss between placement and route
+   * - clock tree, stock root (scratch)
+     - clock tree, before repair
+     - -2.131
+     - -215.8
+     - -2.755
+     - not run
+     - not run
+     - 
+     - First clock tree builds
+   * - clock tree, root and cfg_clk reworked (scratch)
+     - clock tree, before repair
+     - -0.936
+     - -29.87
+     - -2.659
+     - not run
+     - not run
+     - 
+     - First clock tree builds
+   * - committed flow, make final
+     - clock tree with repair (global route running)
+     - -0.370 (3 endpoints at -0.078 under the guard band before the shift hold pass)
+     - -5.81
+     - -1.607 at ff, 169 endpoints
+     - not run
+     - not run
+     - design area 1,534,044 um2, 51%
+     - First clock tree builds
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 
