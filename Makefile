@@ -7,6 +7,7 @@ export TMPDIR ?= /tmp
 
 include flow.mk
 include checks.mk
+include views.mk
 
 .PHONY: all ci model-test cases bench mutants early signoff clean
 

@@ -18,3 +18,32 @@ scan-sim:
 
 scan-sim-bad:
 	$(PYTHON) checks/scan/run_scan.py --flow-dir $(or $(FLOW_DIR),build/flow) --cut-chain $(SCAN_CUT_CHAIN)
+
+# CLOCK TREE FIGURES
+# Skew, insertion delay, SRAM and cfg_clk offsets and clock network slew, one openroad session a mode and
+# corner, on the latest database with a tree (results/6_final.odb, 5_*.odb, 4_cts.odb) or CLOCK_DB.
+# The -bad run first swaps the clock buffer with the most sinks for a clkbuf_1, written to build/post/.
+CLOCK_DB   ?=
+CLOCK_ARGS ?=
+
+.PHONY: clock-check clock-check-bad post-check post-check-bad
+
+clock-check:
+	$(PYTHON) checks/clock/run_clock.py --flow-dir $(or $(FLOW_DIR),build/flow) $(if $(CLOCK_DB),--db $(CLOCK_DB)) $(CLOCK_ARGS)
+
+clock-check-bad:
+	$(PYTHON) checks/clock/run_clock.py --flow-dir $(or $(FLOW_DIR),build/flow) $(if $(CLOCK_DB),--db $(CLOCK_DB)) $(CLOCK_ARGS) --weaken
+
+# UTILIZATION AND ECO RESERVES
+# Core utilization, setup slack into the E5 sums and biquad outputs at ss, and the local density around
+# them, on the same database as clock-check or POST_DB. The -bad run passes a density limit that no
+# placement of this block meets.
+POST_DB       ?=
+POST_ARGS     ?=
+POST_BAD_ARGS ?= --density-max 30
+
+post-check:
+	$(PYTHON) checks/post/run_post.py --flow-dir $(or $(FLOW_DIR),build/flow) $(if $(POST_DB),--db $(POST_DB)) $(POST_ARGS)
+
+post-check-bad:
+	$(PYTHON) checks/post/run_post.py --flow-dir $(or $(FLOW_DIR),build/flow) $(if $(POST_DB),--db $(POST_DB)) $(POST_ARGS) $(POST_BAD_ARGS)

@@ -176,3 +176,59 @@ One capture clock with ``scan_en`` at 0 follows, and the shift is repeated with 
 Chain count and lengths are read from the chain file and the netlist.
 
 ``make scan-sim-bad`` ties the scan input of the middle flop of chain 3 (``SCAN_CUT_CHAIN``) low in a copy of the netlist.
+
+Post-layout checks
+==================
+
+These checks measure what sign-off does not.
+Each reads the latest database with a built tree: ``results/6_final.odb``, else the newest ``5_*.odb``, else ``4_cts.odb``.
+On the final database it reads each corner's SPEF that is newer than the database (sign-off's, then the hand-off views', then the flow's); on any other it estimates parasitics from placement and says so.
+A check that cannot run fails.
+
+Clock tree
+----------
+
+``make clock-check`` runs one OpenROAD session for each mode and corner, because generated clocks mix latencies when several corners share a session.
+Each session reads the corner's Liberty, the SRAMs' typical view with the SDC's 10% derate, and the mode's SDC after ``set ::clock_tree_built 1``.
+A sink's arrival is that of its active edge, midway between the early and late derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - Skew among the registers of ``clk``, and of ``cfg_clk``
+     - 250 ps
+   * - Each SRAM clock pin against the ``clk`` registers' mean
+     - 300 ps
+   * - ``cfg_clk`` registers' mean against the ``clk`` registers' mean
+     - 300 ps in ``func``; reported in ``shift``, where the mux bypasses the divider
+   * - Slew at every clock network pin: tree buffers and inverters, clock gates, the mux, the divider and its path to the mux, register and SRAM clock pins
+     - 0.5 ns, the SDC's ``-clock_path`` limit
+
+Insertion delay is printed as minimum, mean and maximum for each clock.
+The divider register drives the ``cfg_clk`` mux and hangs on the port buffer, so it is reported apart and left out of the skew.
+``make clock-check-bad`` swaps the clock buffer that drives the most clock pins for the weakest cell of its kind, in a copy under ``build/post/``, and must fail.
+
+ECO reserves and room
+---------------------
+
+``make post-check`` times the functional mode at ss and reports:
+
+* core utilization: cells, taps and macros over the core, with fill and decap cells left out; at most 62%, the floorplan check's ceiling;
+* the worst setup slack into ``u_channel*/sum_e5*`` (at least 2.5 ns) and ``u_channel*/u_biquad/filter_out*`` (at least 1.0 ns), for each channel;
+* the placement density around each channel's biquad and E5 sum cells: cell area over row area in 100 um windows stepped by 50 um over the box that holds them, leaving out windows under 25% rows. The highest must stay below 65%.
+
+``make post-check-bad`` passes a 30% density limit and must fail.
+
+Hand-off views
+--------------
+
+``make views`` writes ``build/views/handoff/`` from ``results/6_final.odb`` and fails with "no final database" until it exists:
+
+* ``jig_top.gds``, the flow's ``6_final.gds``;
+* ``jig_top.lef``, from ``write_abstract_lef -bloat_occupied_layers``;
+* ``jig_top.v`` and ``jig_top.pg.v``, the netlist without and with supply pins;
+* ``jig_top_slow.spef`` and ``jig_top_fast.spef``, from OpenRCX with the kit's max and min calibre rules;
+* ``jig_top_slow.lib`` and ``jig_top_fast.lib``, from ``write_timing_model``, one corner a session, from the functional SDC without the port driver cells;
+* ``jig_func.sdc``, ``jig_shift.sdc`` and ``jig_common.sdc``, which source ``/opt/signoff/sdc.tcl``.

@@ -1,0 +1,204 @@
+set db_file $::env(CLOCK_DB)
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set spef $::env(CLOCK_SPEF)
+set tree_built $::env(CLOCK_TREE_BUILT)
+set_thread_count $::env(CLOCK_THREADS)
+
+# LIBRARIES
+set liberty_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corner_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60 fast sky130_fd_sc_hd__ff_n40C_1v95} $corner]
+read_liberty $liberty_dir/$corner_lib.lib
+# SRAMs: typical view, derated by the SDC
+foreach master {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8} {
+  read_liberty build/views/lib/$master.lib
+}
+read_db $db_file
+
+# CONSTRAINTS AND PARASITICS
+if { $tree_built } {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/jig_$mode.sdc
+if { $spef ne "" } {
+  read_spef $spef
+  puts "CLOCKTREE parasitics spef $spef"
+} else {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+  puts "CLOCKTREE parasitics estimate placement"
+}
+puts "CLOCKTREE session $mode $corner $corner_lib [expr { $tree_built ? "propagated" : "ideal" }]"
+
+proc ns { value } {
+  if { ![string is double -strict $value] } {
+    error "no arrival: $value"
+  }
+  return $value
+}
+
+# DIVIDERS
+# A register that drives a generated clock's source cell, directly or through buffers, makes that
+# clock: it is no sink of the tree and is reported apart.
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+proc divider_path { input registers } {
+  set path [list $input]
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set net [get_nets -quiet -of_objects $input]
+    if { $net eq "" } {
+      return {}
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if { $driver eq "" } {
+      return {}
+    }
+    lappend path $driver
+    set inst [$driver instance]
+    if { [dict exists $registers [get_full_name $inst]] } {
+      return $path
+    }
+    if { ![regexp {__(clk)?(buf|inv)_} [get_property $inst ref_name]] } {
+      return {}
+    }
+    set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+    lappend path $input
+  }
+  return {}
+}
+set divider_pins {}
+set dividers {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if { [$source is_top_level_port] } {
+      continue
+    }
+    foreach input [get_pins -of_objects [$source instance] -filter "direction == input"] {
+      set path [divider_path $input $registers]
+      if { [llength $path] } {
+        lappend divider_pins {*}$path
+        dict set dividers [get_full_name [[lindex $path end] instance]] 1
+      }
+    }
+  }
+}
+
+# SINKS
+# Clock arrival of the active edge, midway between the early and the late derate
+set sinks {}
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set inst [$pin instance]
+  if { [regsub {.*/} $name {}] eq "CLK_N" } {
+    error "falling-edge sink $name is not handled"
+  }
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if { [llength $clocks] == 0 } {
+    puts "CLOCKTREE unclocked $name"
+    incr unclocked
+    continue
+  }
+  if { [llength $clocks] > 1 } {
+    error "sink $name has clocks $clocks"
+  }
+  set kind reg
+  if { [string match sky130_sram_* [get_property $inst ref_name]] } {
+    set kind sram
+  } elseif { [dict exists $dividers [get_full_name $inst]] } {
+    set kind divider
+  }
+  set early [ns [get_property $pin arrival_min_rise]]
+  set late [ns [get_property $pin arrival_max_rise]]
+  lappend sinks [list $kind [lindex $clocks 0] $name [expr { ($early + $late) / 2 }]]
+}
+puts "CLOCKTREE sinks [llength $sinks] unclocked $unclocked"
+
+# LATENCY AND SKEW BY CLOCK
+foreach clock [lsort -unique [lmap sink $sinks { lindex $sink 1 }]] {
+  set times {}
+  foreach sink $sinks {
+    lassign $sink kind sink_clock name time
+    if { $kind eq "reg" && $sink_clock eq $clock } {
+      lappend times [list $time $name]
+    }
+  }
+  if { [llength $times] == 0 } {
+    continue
+  }
+  set times [lsort -real -index 0 $times]
+  set values [lmap entry $times { lindex $entry 0 }]
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  set mean_of($clock) $mean
+  lassign [lindex $times 0] low low_pin
+  lassign [lindex $times end] high high_pin
+  puts [format "CLOCKTREE clock %s registers %d min %.4f mean %.4f max %.4f skew %.4f" \
+    $clock [llength $times] $low $mean $high [expr { $high - $low }]]
+  puts "CLOCKTREE extremes $clock $low_pin $high_pin"
+}
+
+# SRAMS, DIVIDERS AND CFG_CLK AGAINST THE WORD CLOCK
+if { ![info exists mean_of(clk)] } {
+  error "no register on clk"
+}
+foreach sink $sinks {
+  lassign $sink kind sink_clock name time
+  if { $kind in {sram divider} } {
+    puts [format "CLOCKTREE %s %s clock %s arrival %.4f offset %.4f" $kind $name $sink_clock $time \
+      [expr { $time - $mean_of(clk) }]]
+  }
+}
+foreach clock [array names mean_of] {
+  if { $clock ne "clk" } {
+    puts [format "CLOCKTREE offset %s %.4f" $clock [expr { $mean_of($clock) - $mean_of(clk) }]]
+  }
+}
+
+# SLEW ON THE CLOCK NETWORK
+# Pins the clocks propagate through, and the path from each divider to its clock mux
+set network {}
+foreach pin [get_pins -hierarchical *] {
+  if { [sta::is_clock $pin] } {
+    dict set network [get_full_name $pin] $pin
+  }
+}
+foreach pin $divider_pins {
+  dict set network [get_full_name $pin] $pin
+}
+set buffers 0
+dict for {name pin} $network {
+  if { [sta::is_clock $pin] && [get_property $pin direction] eq "output" &&
+       [regexp {__(clk)?(buf|inv)} [get_property [$pin instance] ref_name]] } {
+    incr buffers
+  }
+}
+puts "CLOCKTREE buffers $buffers"
+set slews {}
+dict for {name pin} $network {
+  set slew [get_property $pin slew_max]
+  if { ![string is double -strict $slew] } {
+    error "no slew at $name: $slew"
+  }
+  lappend slews [list $slew $name [get_property [$pin instance] ref_name]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+puts "CLOCKTREE slewpins [llength $slews]"
+foreach entry [lrange $slews 0 9] {
+  lassign $entry slew name cell
+  puts [format "CLOCKTREE slew %.4f %s %s" $slew $name $cell]
+}
+set kinds {}
+foreach entry $slews {
+  dict incr kinds [regsub {_\d+$} [regsub {^sky130_fd_sc_hd__} [lindex $entry 2] {}] {}]
+}
+puts "CLOCKTREE slewkinds [join [lmap {kind count} $kinds { string cat $kind = $count }] { }]"
+set over 0
+foreach entry $slews {
+  if { [lindex $entry 0] > $::env(CLOCK_SLEW_MAX) } {
+    incr over
+  }
+}
+puts "CLOCKTREE slewover $over limit $::env(CLOCK_SLEW_MAX)"
+puts "CLOCKTREE end"

@@ -1,0 +1,261 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
+CORNER_NAMES = {"slow": ("slow", "ss_100C_1v60", "ss"), "fast": ("fast", "ff_n40C_1v95", "ff")}
+NUMBER = r"-?\d+(?:\.\d+)?"
+
+
+def fail(text):
+    print(f"CLOCK FAIL: {text}")
+    sys.exit(1)
+
+
+# DATABASE AND PARASITICS
+def tree_database(flow):
+    final = flow / "results" / "6_final.odb"
+    if final.is_file():
+        return final
+    routed = sorted(flow.glob("5_*.odb"))
+    if routed:
+        return routed[-1]
+    cts = flow / "4_cts.odb"
+    return cts if cts.is_file() else None
+
+
+# Only the final database has an extraction: sign-off's, the hand-off views', then the flow's own
+def corner_spef(database, corner):
+    if database.name != "6_final.odb":
+        return None, f"placement estimate: no SPEF belongs to {database.name}"
+    names = CORNER_NAMES[corner]
+    candidates = []
+    for path in sorted(Path("build/signoff").glob("*/parasitics/*.spef")):
+        if any(name in path.stem for name in names[:2]):
+            candidates.append(path)
+    candidates += [Path(f"build/views/handoff/jig_top_{corner}.spef")]
+    candidates += [database.parent / f"6_final_{corner}.spef", database.parent / "6_final.spef"]
+    for path in candidates:
+        if path.is_file() and path.stat().st_mtime >= database.stat().st_mtime:
+            note = " (one extraction for both corners)" if path.name == "6_final.spef" else ""
+            return path, f"SPEF {path}{note}"
+    return None, "placement estimate: no SPEF newer than the database"
+
+
+def run(command, log, timeout, env):
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, env=env)
+    except subprocess.TimeoutExpired:
+        return None, f"{command[0]} timed out after {timeout} s"
+    log.write_text(result.stdout + result.stderr)
+    return result, None
+
+
+# ONE MODE AND CORNER
+PATTERNS = {
+    "parasitics": re.compile(r"parasitics (spef \S+|estimate placement)"),
+    "session": re.compile(r"session (\w+) (\w+) (\S+) (propagated|ideal)"),
+    "sinks": re.compile(rf"sinks (\d+) unclocked (\d+)"),
+    "unclocked": re.compile(r"unclocked (\S+)"),
+    "buffers": re.compile(r"buffers (\d+)"),
+    "clock": re.compile(rf"clock (\S+) registers (\d+) min ({NUMBER}) mean ({NUMBER}) max ({NUMBER}) skew ({NUMBER})"),
+    "extremes": re.compile(r"extremes (\S+) (\S+) (\S+)"),
+    "sram": re.compile(rf"sram (\S+) clock (\S+) arrival ({NUMBER}) offset ({NUMBER})"),
+    "divider": re.compile(rf"divider (\S+) clock (\S+) arrival ({NUMBER}) offset ({NUMBER})"),
+    "offset": re.compile(rf"offset (\S+) ({NUMBER})"),
+    "slewpins": re.compile(r"slewpins (\d+)"),
+    "slew": re.compile(rf"slew ({NUMBER}) (\S+) (\S+)"),
+    "slewkinds": re.compile(r"slewkinds (.*)"),
+    "slewover": re.compile(rf"slewover (\d+) limit ({NUMBER})"),
+    "end": re.compile(r"end"),
+}
+REQUIRED = ("parasitics", "session", "sinks", "buffers", "clock", "sram", "slewpins", "slew", "slewover", "end")
+
+
+def parse(lines, label):
+    found = {key: [] for key in PATTERNS}
+    for line in lines:
+        if not line.startswith("CLOCKTREE "):
+            continue
+        body = line[len("CLOCKTREE "):]
+        key = body.split(" ", 1)[0]
+        match = PATTERNS.get(key) and PATTERNS[key].fullmatch(body)
+        if not match:
+            return None, f"{label}: unparsed line '{line}'"
+        found[key].append(match.groups())
+    missing = [key for key in REQUIRED if not found[key]]
+    if missing:
+        return None, f"{label}: no {', '.join(missing)} section in the output"
+    return found, None
+
+
+def session(args, database, mode, corner, out):
+    spef, note = corner_spef(database, corner) if args.tree else (None, "placement estimate, ideal clocks")
+    env = dict(os.environ, CLOCK_DB=str(database), CLOCK_MODE=mode, CLOCK_CORNER=corner,
+               CLOCK_SPEF=str(spef or ""), CLOCK_TREE_BUILT="1" if args.tree else "0",
+               CLOCK_THREADS=str(args.threads), CLOCK_SLEW_MAX=str(args.slew_max))
+    log = out / f"{mode}_{corner}.log"
+    result, error = run(["openroad", "-no_init", "-exit", str(HERE / "clock_tree.tcl")], log, args.timeout, env)
+    label = f"{mode}/{corner}"
+    if error:
+        return None, f"{label}: {error}"
+    if result.returncode != 0:
+        tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
+        return None, f"{label}: openroad exited with {result.returncode}, see {log}: {' | '.join(tail)}"
+    found, error = parse(result.stdout.splitlines(), label)
+    if error:
+        return None, error
+    found["note"] = note
+    found["log"] = log
+    return found, None
+
+
+# FIGURES AGAINST THE LIMITS
+def judge(args, mode, corner, found):
+    failures = []
+    buffers = int(found["buffers"][0][0])
+    lines = [f"CLOCK {mode} {corner} ({found['session'][0][2]}, {found['note']}, {buffers} tree buffers and inverters)"]
+    sinks, unclocked = map(int, found["sinks"][0])
+    if unclocked:
+        failures.append(f"{unclocked} register clock pins reach no clock")
+    if args.tree and buffers < 2:
+        failures.append(f"only {buffers} clock buffers or inverters: no tree built")
+    means = {}
+    extremes = {entry[0]: entry[1:] for entry in found["extremes"]}
+    lines.append("  clock     regs  ins.min  ins.mean  ins.max    skew  limit")
+    for name, count, low, mean, high, skew in found["clock"]:
+        means[name] = float(mean)
+        verdict = float(skew) <= args.skew_max
+        early, late = extremes.get(name, ("?", "?"))
+        lines.append(f"  {name:<8} {int(count):5d}  {float(low):7.3f}  {float(mean):8.3f}  {float(high):7.3f}  "
+                     f"{float(skew):6.3f}  {args.skew_max:5.3f} {'ok' if verdict else 'MISSED'}  (earliest {early}, latest {late})")
+        if not verdict:
+            failures.append(f"skew {float(skew):.3f} ns among the {name} registers, limit {args.skew_max:.3f}")
+    for clock in ("clk", "cfg_clk"):
+        if clock not in means:
+            failures.append(f"no register on {clock}")
+    srams = sorted(found["sram"], key=lambda entry: abs(float(entry[3])), reverse=True)
+    pin, clock, arrival, offset = srams[0]
+    verdict = abs(float(offset)) <= args.offset_max
+    span = f"{min(float(entry[3]) for entry in srams):+.3f} to {max(float(entry[3]) for entry in srams):+.3f}"
+    lines.append(f"  SRAM clock pins - clk mean: {len(srams)} pins, {span} ns, worst {float(offset):+.3f} at {pin}, "
+                 f"limit {args.offset_max:.3f} {'ok' if verdict else 'MISSED'}")
+    if not verdict:
+        failures.append(f"SRAM clock pin {pin} {float(offset):+.3f} ns from the clk mean, limit {args.offset_max:.3f}")
+    for entry in srams:
+        if entry[1] != "clk":
+            failures.append(f"SRAM clock pin {entry[0]} is on {entry[1]}, not on clk")
+    for pin, clock, arrival, offset in found["divider"]:
+        lines.append(f"  divider {pin} on {clock}: arrival {float(arrival):.3f} ns, {float(offset):+.3f} from the clk mean "
+                     f"(it makes a generated clock, so it is no sink of the skew)")
+    for clock, offset in found["offset"]:
+        # In shift the mux bypasses the divider, so the cfg_clk registers run early by its clock-to-Q
+        binding = mode == "func"
+        verdict = abs(float(offset)) <= args.offset_max
+        state = ("ok" if verdict else "MISSED") if binding else "reported (func limit; divider bypassed in shift)"
+        lines.append(f"  {clock} mean - clk mean: {float(offset):+.3f} ns, limit {args.offset_max:.3f} {state}")
+        if binding and not verdict:
+            failures.append(f"{clock} registers' mean {float(offset):+.3f} ns from the clk mean, limit {args.offset_max:.3f}")
+    pins = int(found["slewpins"][0][0])
+    over, limit = int(found["slewover"][0][0]), float(found["slewover"][0][1])
+    worst = float(found["slew"][0][0])
+    verdict = over == 0 and worst <= args.slew_max
+    lines.append(f"  clock network slew: {pins} pins ({found['slewkinds'][0][0] if found['slewkinds'] else ''}), "
+                 f"worst {worst:.3f} ns, {over} over {limit:.3f} {'ok' if verdict else 'MISSED'}")
+    for slew, pin, cell in found["slew"]:
+        lines.append(f"    {float(slew):6.3f}  {pin}  {cell}")
+    if not verdict:
+        failures.append(f"{over} clock network pins over {limit:.3f} ns, worst {worst:.3f} at {found['slew'][0][1]}")
+    return lines, failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock tree skew, insertion delay, offsets and slew, one session a mode and corner")
+    parser.add_argument("--flow-dir", default=os.environ.get("FLOW_DIR", "build/flow"))
+    parser.add_argument("--db", help="database to check; default the latest of 6_final, 5_*, 4_cts")
+    parser.add_argument("--pre-tree", action="store_true", help="3_place.odb with ideal clocks, for parsing only")
+    parser.add_argument("--weaken", action="store_true", help="swap the clock buffer with most sinks for a clkbuf_1 first")
+    parser.add_argument("--skew-max", type=float, default=0.25)
+    parser.add_argument("--offset-max", type=float, default=0.30)
+    parser.add_argument("--slew-max", type=float, default=0.5)
+    parser.add_argument("--out", default="build/post/clock")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    os.chdir(ROOT)
+    if args.jobs * args.threads > 4:
+        fail(f"{args.jobs} sessions of {args.threads} threads exceed 4 threads")
+    flow = Path(args.flow_dir)
+    args.tree = not args.pre_tree
+    if args.db:
+        database = Path(args.db)
+    elif args.pre_tree:
+        database = flow / "3_place.odb"
+    else:
+        database = tree_database(flow)
+        if database is None:
+            fail(f"no database with a clock tree in {flow} (4_cts.odb, 5_*.odb, results/6_final.odb)")
+    if not database.is_file():
+        fail(f"missing {database}")
+    for lib in ("sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"):
+        if not Path(f"build/views/lib/{lib}.lib").is_file():
+            fail(f"missing build/views/lib/{lib}.lib")
+    out = Path(args.out) / ("weak" if args.weaken else "check")
+    out.mkdir(parents=True, exist_ok=True)
+    start = time.monotonic()
+
+    # DELIBERATELY WRONG INPUT
+    if args.weaken:
+        weak = out / "clock_weak.odb"
+        weak.unlink(missing_ok=True)
+        env = dict(os.environ, CLOCK_DB=str(database), CLOCK_WEAK_DB=str(weak))
+        result, error = run(["openroad", "-no_init", "-exit", str(HERE / "weaken_buffer.tcl")],
+                            out / "weaken.log", args.timeout, env)
+        if error or result.returncode != 0 or not weak.is_file():
+            said = [line for line in (result.stdout if result else "").splitlines() if line.startswith("CLOCKTREE")]
+            fail(error or f"weakening exited with {result.returncode} ({' '.join(said)}), see {out}/weaken.log")
+        for line in result.stdout.splitlines():
+            if line.startswith("CLOCKTREE weakened"):
+                print(f"CLOCK {line[len('CLOCKTREE '):]}")
+        database = weak
+
+    print(f"CLOCK database {database}{'' if args.tree else ' PRE-TREE: ideal clocks, figures for parsing only'}")
+    # One session a mode and corner: with several corners loaded, generated clocks mix their latencies
+    jobs = [(mode, corner) for mode in MODES for corner in CORNERS]
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda job: session(args, database, *job, out), jobs))
+    failures = []
+    for (mode, corner), (found, error) in zip(jobs, results):
+        if error:
+            failures.append(error)
+            print(f"CLOCK {mode} {corner}: {error}")
+            continue
+        lines, missed = judge(args, mode, corner, found)
+        print("\n".join(lines))
+        failures += [f"{mode}/{corner}: {text}" for text in missed]
+    seconds = time.monotonic() - start
+    if not args.tree:
+        for text in failures:
+            print(f"CLOCK PRE-TREE {text}")
+        print(f"CLOCK RESULT PRE-TREE, no verdict ({seconds:.0f} s, logs in {out})")
+        sys.exit(2)
+    if failures:
+        for text in failures:
+            print(f"CLOCK MISSED {text}")
+        fail(f"{len(failures)} limits missed or sessions failed ({seconds:.0f} s, logs in {out})")
+    print(f"CLOCK RESULT PASS ({seconds:.0f} s, logs in {out})")
+
+
+if __name__ == "__main__":
+    main()
