@@ -1,4 +1,5 @@
 include = "signoff/jig.limits.toml"
+patience = 4                       # 50,000 cells and six SRAMs, flat
 design = "design.json"
 
 [files]
@@ -38,6 +39,13 @@ load_ff = 10                       # abuts the delay-line drivers
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
+
+# Scan pins in the functional mode: the scan flops' SCD inputs stay timed with scan_en at 0
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 
 # The tester's budgets in scan shift and capture
 [[timing.port]]
