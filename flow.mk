@@ -40,8 +40,8 @@ $(STAMP_DIR)/global_place.sha: $(FLOW_DIR)/2_5_scan.odb flow/global_place.tcl fl
 $(STAMP_DIR)/place.sha: $(FLOW_DIR)/3_1_global_place.odb flow/place.tcl flow/report_place.tcl \
   $(STAGE_SETUP) FORCE
 	$(stamp)
-$(STAMP_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/cts_shift.tcl flow/report_stage.tcl \
-  $(STAGE_SETUP) constraints/jig_shift.sdc FORCE
+$(STAMP_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/cts_hold.tcl flow/cts_shift.tcl flow/cts_setup.tcl \
+  flow/report_stage.tcl $(STAGE_SETUP) constraints/jig_shift.sdc FORCE
 	$(stamp)
 $(STAMP_DIR)/global_route.sha: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/report_stage.tcl \
   $(STAGE_SETUP) FORCE
@@ -93,21 +93,28 @@ $(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/place.sha
 	$(OPENROAD) -no_init -log $(FLOW_DIR)/report_place.log -exit flow/report_place.tcl
 
 # CLOCK TREE
-# The tree, its repair in the functional mode, then hold again in the shift mode
+# The tree and its setup repair at ss, hold at ff in the functional and the shift mode, then setup
+# at ss again. Each session loads one corner (STA_CORNER), as sign-off does: with both loaded,
+# cfg_clk mixes their latencies up to the divider. The report takes one session a corner.
 cts: $(FLOW_DIR)/4_cts.odb
 
 $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
-	rm -f $@ $(FLOW_DIR)/4_1_cts.odb
-	$(OPENROAD) -no_init -log $(FLOW_DIR)/cts.log -exit flow/cts.tcl
-	$(OPENROAD) -no_init -log $(FLOW_DIR)/cts_shift.log -exit flow/cts_shift.tcl
-	REPORT_STAGE=cts $(OPENROAD) -no_init -log $(FLOW_DIR)/report_cts.log -exit flow/report_stage.tcl
+	rm -f $@ $(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/4_2_cts.odb $(FLOW_DIR)/4_3_cts.odb
+	STA_CORNER=slow $(OPENROAD) -no_init -log $(FLOW_DIR)/cts.log -exit flow/cts.tcl
+	STA_CORNER=fast $(OPENROAD) -no_init -log $(FLOW_DIR)/cts_hold.log -exit flow/cts_hold.tcl
+	STA_CORNER=fast $(OPENROAD) -no_init -log $(FLOW_DIR)/cts_shift.log -exit flow/cts_shift.tcl
+	STA_CORNER=slow $(OPENROAD) -no_init -log $(FLOW_DIR)/cts_setup.log -exit flow/cts_setup.tcl
+	REPORT_STAGE=cts STA_CORNER=slow $(OPENROAD) -no_init -log $(FLOW_DIR)/report_cts_slow.log -exit flow/report_stage.tcl
+	REPORT_STAGE=cts STA_CORNER=fast $(OPENROAD) -no_init -log $(FLOW_DIR)/report_cts_fast.log -exit flow/report_stage.tcl
+	REPORT_STAGE=cts REPORT_MODE=shift STA_CORNER=fast $(OPENROAD) -no_init -log $(FLOW_DIR)/report_cts_shift_fast.log \
+	  -exit flow/report_stage.tcl
 
 # ROUTING
 global-route: $(FLOW_DIR)/5_1_grt.odb
 
 $(FLOW_DIR)/5_1_grt.odb: $(STAMP_DIR)/global_route.sha
 	rm -f $@
-	$(OPENROAD) -no_init -log $(FLOW_DIR)/global_route.log -exit flow/global_route.tcl
+	STA_CORNER=slow $(OPENROAD) -no_init -log $(FLOW_DIR)/global_route.log -exit flow/global_route.tcl
 	REPORT_STAGE=grt $(OPENROAD) -no_init -log $(FLOW_DIR)/report_grt.log -exit flow/report_stage.tcl
 
 route: $(FLOW_DIR)/5_2_route.odb

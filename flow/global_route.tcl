@@ -22,9 +22,10 @@ global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
 # REPAIR WITH ROUTED PARASITICS
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -global_routing
+# The session loads the slow corner alone (STA_CORNER), because a divided clock mixes the
+# corners' latencies when both are loaded. Hold was repaired at ff after the tree, with margin.
 repair_design -verbose
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.1 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt

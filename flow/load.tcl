@@ -9,13 +9,19 @@ if { [info exists ::env(FLOW_DIR)] } {
 set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 
 # CORNERS
-# The SRAMs ship a typical view only, which stands in at both corners.
-define_corners slow fast
-read_liberty -corner slow $liberty_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner fast $liberty_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
-foreach master $sram_masters {
-  read_liberty -corner slow build/views/lib/$master.lib
-  read_liberty -corner fast build/views/lib/$master.lib
+# The SRAMs ship a typical view only, which stands in at both corners. STA_CORNER loads one corner
+# alone, as sign-off does: with both in one session a generated clock mixes their latencies.
+set corners {slow fast}
+if { [info exists ::env(STA_CORNER)] } {
+  set corners $::env(STA_CORNER)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $corner]
+  read_liberty -corner $corner $liberty_dir/$lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner build/views/lib/$master.lib
+  }
 }
 
 # CONSTRAINTS

@@ -2,10 +2,13 @@ include = "signoff/jig.limits.toml"
 patience = 4                       # 50,000 cells and six SRAMs, flat
 design = "design.json"
 
+[vars]
+flow = "build/flow"                # a kept copy of a run: -D flow=build/runs/NAME
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "$flow/results/1_synth.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
