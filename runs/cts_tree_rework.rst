@@ -1,6 +1,6 @@
-=====================================
+======================================
 Clock tree: sinks, balance and corners
-=====================================
+======================================
 
 The committed tree stage left setup at -0.370 ns (ss), hold at -1.607 ns (ff), an SRAM clock pin 0.96 ns from the word clock mean and 0.747 ns of slew on the sine SRAMs' clk1.
 Each corner is now timed in a session of its own, as sign-off reads it (``STA_CORNER`` in ``flow/load.tcl``).

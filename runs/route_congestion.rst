@@ -1,6 +1,6 @@
-=====================================
+======================================
 Setup loss between placement and route
-=====================================
+======================================
 
 With ``NTONES`` = 1 and the ECO guard band, ``make place`` ends at -0.039 ns, and the global router on the same database (met1 to met4, adjustments 0.45, 0.35, 0.1 and 0.1) gives -2.06 ns.
 We compared the wire capacitance of every net under the placement estimate (``set_wire_rc`` from the platform's ``setRC.tcl``, met1 values for every signal) with the global route parasitics, in one session on the routed database.
