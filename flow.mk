@@ -150,6 +150,11 @@ $(FLOW_DIR)/results/6_final.gds: $(FLOW_DIR)/results/6_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/gds.log
 	@! grep -E "^\[ERROR\]|not found" $(FLOW_DIR)/gds.log
 
+route-image: $(FLOW_DIR)/route.png
+
+$(FLOW_DIR)/route.png: $(FLOW_DIR)/results/6_final.gds flow/route_image.py
+	$(KLAYOUT) -zz -r flow/route_image.py -rd gds=$< -rd image=$@
+
 place-image: $(FLOW_DIR)/place.png
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.odb flow/layout_image.py

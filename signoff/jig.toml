@@ -70,22 +70,35 @@ reason = "The SRAMs' typical Liberty limits address and mask pins to 0.04 ns, wh
 
 # CROSSINGS
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n"]
+to = ["u_word_reset.sync_q"]
 modes = ["func"]
-reason = "Asynchronous word-domain reset pin, asserted at once and released through the two-stage synchronizer u_word_reset on clk."
+reason = "Asynchronous word-domain reset pin. It clears both stages of u_word_reset at once, and the release reaches the word domain through both stages on clk."
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["cfg_rst_n"]
+to = ["u_cfg_reset.sync_q", "u_cfg_reset_word.sync_q"]
 modes = ["func"]
-reason = "Asynchronous configuration-domain reset pin, asserted at once and released through the two-stage synchronizers u_cfg_reset on cfg_clk and u_cfg_reset_word on clk."
+reason = "Asynchronous configuration-domain reset pin. It clears u_cfg_reset (on cfg_clk) and u_cfg_reset_word (on clk, for the divider clear) at once, and each releases through its own two stages."
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test_mode holds every synchronized reset inactive, so the reset pins reach only the synchronizer flops, and the tester holds both pins high during scan."
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "The slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0 (interface notes, AXI4-Lite slave)."
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "Registers are 32 bits wide and word aligned, so address bits 1:0 are ignored (interface notes, Address map)."
 
 # SCAN
 [[inserted]]
