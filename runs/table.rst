@@ -181,6 +181,15 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - not run
      - design area 1,534,044 um2, 51%
      - First clock tree builds
+   * - route1: flow at 8fc3a8e, make final
+     - routed, filled, GDS
+     - +1.112 (ff +3.286)
+     - 0
+     - -0.874 at ff (56 endpoints), -0.441 at ss (16)
+     - 0
+     - 0 router markers, 0 antenna
+     - design area 1,557,326 um2, 52%
+     - First routed database
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 
