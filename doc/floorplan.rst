@@ -5,7 +5,7 @@ Waiuku-JIG floorplan
 The block is a 1.6:1 rectangle with the two channels stacked north and south of a centre band.
 Each channel's three SRAMs stand in one row, sine table first at the west end, then the low and high byte linearizers.
 The configuration logic and every west pin sit in a band at the west end, and the ``dl_`` outputs leave through a narrow band at the east end.
-All figures below are from the current synthesis with ``NTONES`` = 2 and are recomputed by ``flow/floorplan.tcl`` on every run, so they will move a little until the RTL is frozen.
+The outline figures below are from the synthesis with ``NTONES`` = 1 that route2 was built from, and are recomputed by ``flow/floorplan.tcl`` on every run, so they will move a little until the RTL is frozen. The band and macro coordinates further down were taken at ``NTONES`` = 2 and scale with the outline.
 
 Outline
 =======
@@ -19,18 +19,18 @@ The die adds two rows (5.44 um) at the top and bottom and 1.6 times that at the 
    * - Item
      - Value
    * - Synthesized standard cells
-     - 62,736 cells, 320,962 um2
+     - 47,763 cells, 249,388 um2
    * - Macros
      - 2 x 32x256 (190,713 um2 each), 4 x 8x1024 (203,273 um2 each), 1,194,518 um2 in all
    * - Core target, (cells + macros) / 0.48
-     - 3,157,250 um2
+     - 3,008,138 um2
    * - Core
-     - 2,245.72 x 1,403.52 um (3.152 mm2, rows rounded to 2.72 um), 48.1% starting utilization
+     - 2,193.28 x 1,370.88 um (3.007 mm2, rows rounded to 2.72 um), 48.0% starting utilization
    * - Die
-     - 2,263.20 x 1,414.40 um (3.201 mm2), 1.600:1
+     - 2,210.76 x 1,381.76 um (3.055 mm2), 1.600:1
 
-The macros take 38% of the core and their 20 um halos another 7%, so the synthesized cells fill about a fifth (18.5%) of what is left.
-Taps add 23,070 cells (28,865 um2).
+The macros take 40% of the core and their 20 um halos another 7%, so the synthesized cells fill about a sixth of what is left.
+Taps add 21,110 cells (26,413 um2).
 
 Bands
 =====

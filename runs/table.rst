@@ -183,13 +183,22 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - First clock tree builds
    * - route1: flow at 8fc3a8e, make final
      - routed, filled, GDS
-     - +1.112 (ff +3.286)
-     - 0
-     - -0.874 at ff (56 endpoints), -0.441 at ss (16)
+     - -0.989 at ss in sign-off, 33 endpoints (the flow's own report: +1.112)
+     - -5.57
+     - +0.083 in sign-off (the flow's report, both corners in one session: -0.874 at ff)
      - 0
      - 0 router markers, 0 antenna
      - design area 1,557,326 um2, 52%
      - First routed database
+   * - route2: flow at f1c4a25 (reworked clock tree), make final
+     - routed, filled, GDS; whole sign-off run
+     - -0.365 at ss in sign-off (the flow's own report: +2.248)
+     - -0.72
+     - +0.067 (sign-off, every mode and corner)
+     - 0
+     - 0 router markers, 0 DRC (KLayout deck), LVS clean, 1 antenna net
+     - 313,377 um2 of cells, 51.0% utilization, die 3.055 mm2
+     - Sign-off of the reworked clock tree
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 

@@ -1,0 +1,23 @@
+================
+Report excerpts
+================
+
+Short excerpts of the reports of run route2 (the flow at f1c4a25 and its whole sign-off run), cut from the tool logs without edits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Taken from
+   * - ``route2_place.txt``
+     - the flow's placement report (``flow/report_place.tcl``)
+   * - ``route2_congestion.txt``
+     - the final congestion report of global routing
+   * - ``route2_drc.txt``
+     - the detailed router's violation counts and the antenna checks after it
+   * - ``route2_worst_setup.txt``
+     - sign-off's worst setup path at ss in ``func``
+   * - ``route2_signoff.txt``
+     - the verdict lines of the whole sign-off run
+   * - ``route2_own_checks.txt``
+     - ``make post-check`` and ``make clock-check`` on the final database with sign-off's parasitics
