@@ -91,3 +91,8 @@ The choice of ``NTONES`` therefore rests on the synthesis script, and the script
 These runs used the first RTL.
 The flow as it stands (last RTL edit, ``-booth``) synthesizes 62,736 cells with ``NTONES`` = 2 and places 64,195; at the same ratio ``NTONES`` = 1 would place about 50,000.
 Both are far from 38,000, and ``NTONES`` = 1 is the nearer.
+
+The speed script misses the word clock by more than 6 ns after placement, so the flow keeps the area script, and the block is built with ``NTONES`` = 1.
+With it and the restructured biquad, route2 synthesized 47,763 cells and placed 51,415 (taps apart), and the routed database holds 54,284 cells.
+That is 43% above the 38,000 of the plan, against about 69% for ``NTONES`` = 2 on the same flow.
+The figure rests on the ABC area script, which maps most logic into nand2 and inverter cells; nothing was added or removed to move it.
