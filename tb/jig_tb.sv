@@ -1271,7 +1271,7 @@ module jig_tb;
   endtask
 
 
-  // HELPERS OF THE TESTS
+  // COMMON TEST STEPS
 
   localparam real WORD_RESET_NS = 24.242;
   localparam real CFG_RESET_NS  = 48.485;
