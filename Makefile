@@ -32,10 +32,11 @@ early: $(FLOW_DIR)/3_1_global_place.odb
 	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) --early $(FLOW_DIR)/3_1_global_place.odb --out build/signoff/early
 
 # SIGN-OFF
-# The whole run, from a clean checkout to GDS, then the command and the project's own checks.
-signoff: final
-	$(MAKE) xsim scan-sim clock-check post-check views
-	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) --out build/signoff/jig
+# The whole run, from a clean checkout to the repaired GDS, then the project's own checks and the command.
+signoff: eco
+	$(MAKE) xsim scan-sim clock-check post-check views CLOCK_DB=$(ECO_DIR)/results/6_final.odb \
+	  POST_DB=$(ECO_DIR)/results/6_final.odb VIEWS_FINAL=$(ECO_DIR)/results/6_final
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(ECO_DIR) --out build/signoff/jig
 
 # CONTINUOUS INTEGRATION
 ci: model-test xsim bench mutants flow-ci early floorplan-check

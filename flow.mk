@@ -15,7 +15,7 @@ SRAM_VIEWS  := $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kb
   build/views/lef/$(macro).lef build/views/lib/$(macro).lib)
 STAGE_SETUP := flow/load.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan global-place place cts global-route route final flow-ci floorplan-check floorplan-check-fault \
+.PHONY: synth floorplan global-place place cts global-route route final eco flow-ci floorplan-check floorplan-check-fault \
   place-image route-image FORCE
 
 # CONTENT STAMPS
@@ -140,15 +140,37 @@ STREAM_GDS   := $(wildcard $(PLATFORM_DIR)/gds/*.gds) \
   $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8,\
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 
-$(FLOW_DIR)/results/6_final.gds: $(FLOW_DIR)/results/6_final.odb
-	mkdir -p $(FLOW_DIR)/objects
+define stream_gds
+	mkdir -p $(1)/objects
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
-	  --output $(FLOW_DIR)/objects/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FLOW_DIR)/results
-	$(KLAYOUT) -zz -rd design_name=jig_top -rd in_def=$(FLOW_DIR)/results/6_final.def \
-	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=$(FLOW_DIR)/objects/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/gds.log
-	@! grep -E "^\[ERROR\]|not found" $(FLOW_DIR)/gds.log
+	  --output $(1)/objects/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(1)/results
+	$(KLAYOUT) -zz -rd design_name=jig_top -rd in_def=$(1)/results/6_final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$(1)/results/6_final.gds \
+	  -rd tech_file=$(1)/objects/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/gds.log
+	@! grep -E "^\[ERROR\]|not found" $(1)/gds.log
+endef
+
+$(FLOW_DIR)/results/6_final.gds: $(FLOW_DIR)/results/6_final.odb
+	$(call stream_gds,$(FLOW_DIR))
+
+# POST-ROUTE REPAIR
+# The repair reads sign-off's own extraction of the routed database, because the flow's
+# estimates are lighter than the parasitics that sign-off times. The result goes to its own folder.
+ECO_DIR := $(FLOW_DIR)/eco
+
+eco: $(ECO_DIR)/results/6_final.gds
+
+$(ECO_DIR)/results/6_final.odb: $(FLOW_DIR)/results/6_final.gds flow/eco_repair.tcl $(STAGE_SETUP)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)/results
+	cp $(FLOW_DIR)/results/1_synth.v $(FLOW_DIR)/results/6_final.odb $(FLOW_DIR)/results/6_final.def $(ECO_DIR)/results/
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(FLOW_DIR) --only parasitics --out build/signoff/pre_eco
+	ECO_SPEF_DIR=build/signoff/pre_eco/parasitics FLOW_DIR=$(ECO_DIR) \
+	  $(OPENROAD) -no_init -log $(ECO_DIR)/eco_repair.log -exit flow/eco_repair.tcl
+
+$(ECO_DIR)/results/6_final.gds: $(ECO_DIR)/results/6_final.odb
+	$(call stream_gds,$(ECO_DIR))
 
 route-image: $(FLOW_DIR)/route.png
 
