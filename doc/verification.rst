@@ -210,6 +210,8 @@ Insertion delay is printed as minimum, mean and maximum for each clock.
 The divider register drives the ``cfg_clk`` mux and hangs on the port buffer, so it is reported apart and left out of the skew.
 ``make clock-check-bad`` swaps the clock buffer that drives the most clock pins for the weakest cell of its kind, in a copy under ``build/post/``, and must fail.
 
+A known weakness: when sign-off's SPEF names a clock net with a '/' in it, the session warns that the net is not found (STA-1650) and times that net from estimates, and the check does not yet fail on the warning.
+
 ECO reserves and room
 ---------------------
 

@@ -46,4 +46,8 @@ In the second, the moved buffer was over its own slew and capacitance limits, so
 
 No clock cell was added, moved or resized, but the detailed router rerouted wire segments on 21 of the 264 clock nets; the clock figures moved by less than 1 ps.
 The hold margin fell from 0.067 to 0.050 ns where a hold buffer on a table data net to an SRAM was resized for capacitance.
-The whole sign-off run of route2eco is in the run table.
+The whole sign-off run of route2eco (``signoff run -D flow=build/runs/route2eco --record``) ends ``SIGNOFF OPEN jig (not signed off): 28 passed; open: clocks``.
+Equivalence, gate simulation, DRC (236 KLayout rules, 0 markers), LVS, power (58.9 mW) and IR drop (0.066%) pass on the repaired database.
+
+The project's clock check on route2eco reads 0.609 ns of word clock register skew, against 0.435 ns on route2, although the repair changed no clock cell.
+Its sessions warn that clock nets of sign-off's SPEF whose names hold '/' are not found (STA-1650), so part of the tree is estimated rather than annotated in both readings; the check must be made to fail on such a warning and then be read again.

@@ -199,6 +199,15 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 0 router markers, 0 DRC (KLayout deck), LVS clean, 1 antenna net
      - 313,377 um2 of cells, 51.0% utilization, die 3.055 mm2
      - Sign-off of the reworked clock tree
+   * - route2eco: route2 with ``flow/eco_repair.tcl``
+     - post-route repair, GDS; whole sign-off run
+     - +0.271 at ss in sign-off
+     - 0
+     - +0.050 (sign-off, shift at ff)
+     - 0
+     - 0 router markers, 0 DRC (KLayout deck), LVS clean, 0 antenna; ``SIGNOFF OPEN``, only clocks open
+     - 314,510 um2 of cells, 51.1% utilization, die 3.055 mm2
+     - Post-route repair ECO
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 

@@ -2,7 +2,7 @@
 Report excerpts
 ================
 
-Short excerpts of the reports of run route2 (the flow at f1c4a25 and its whole sign-off run), cut from the tool logs without edits.
+Short excerpts of the reports of runs route2 (the flow at f1c4a25 and its whole sign-off run) and route2eco (route2 after the post-route repair stage), cut from the tool logs without edits.
 
 .. list-table::
    :header-rows: 1
@@ -21,3 +21,7 @@ Short excerpts of the reports of run route2 (the flow at f1c4a25 and its whole s
      - the verdict lines of the whole sign-off run
    * - ``route2_own_checks.txt``
      - ``make post-check`` and ``make clock-check`` on the final database with sign-off's parasitics
+   * - ``route2eco_signoff.txt``
+     - the verdict lines of the whole sign-off run of route2eco
+   * - ``route2eco_own_checks.txt``
+     - ``make post-check`` and ``make clock-check`` on route2eco with sign-off's parasitics
