@@ -154,7 +154,7 @@ Any address not listed answers SLVERR, and a write to it changes nothing.
      - ``CTRL``
      - RW
      - 0
-     - 0 ``ON``; 1 ``NOISE_EN``; 2 reserved, reads 0; 6:4 ``TONE_EN`` (bit 4 + t for tone t; bits for t >= ``NTONES`` read 0)
+     - 0 ``ON``; 1 ``NOISE_EN``; 2 reserved for ``DITHER`` (ECO A), reads 0; 6:4 ``TONE_EN`` (bit 4 + t for tone t; bits for t >= ``NTONES`` read 0)
    * - ch + 0x04
      - ``NOISE_SCALE``
      - RW

@@ -201,6 +201,8 @@ The external AXI4-Lite master runs on ``cfg_clk_o``, and the AXI4-Lite budgets c
 ``cfg_clk`` and ``clk`` are synchronous: paths between them are timed as single-cycle paths on the word clock, and no synchronizer sits between them.
 
 In ``test_mode`` a clock mux puts ``clk`` on the ``cfg_clk`` tree, so scan shift runs on one clock and needs no lockup latches.
+A second clock mux clocks the divider itself from ``clk`` in functional use and from the ``cfg_clk`` tree in ``test_mode``.
+The divider is a scan flop, and in shift it is then clocked at the depth of the registers around it instead of at the root, about 2.4 ns ahead of them at ss.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``jig_clock_gate``) stop the datapath of a channel that is off and the tone registers after E1 of a tone that is off.
 The test enable of each gate is ``scan_en``.
@@ -262,6 +264,34 @@ Minimum lengths
    * - both
      - 48.485 ns each, overlapping by at least 24.242 ns
      - the overlap gives the divider clear one ``clk`` edge; the rest as above
+
+Engineering change orders
+=========================
+
+Two functional changes follow RTL freeze.
+Each is a patch of the frozen RTL, model and testbench, and a script on the routed base database.
+The clock tree, macros and pins do not move, each change adds or moves at most 300 cells, and new flops join existing clock leaves and scan chains.
+The base keeps 2.5 ns of setup slack at ss on the E5 sum and 1.0 ns into the biquad output register for them.
+
+ECO A: dither
+-------------
+
+* ``CTRL`` bit 2 becomes ``DITHER`` (RW, reset 0), written and read like the other ``CTRL`` bits.
+* The dither bit ``d`` is bit 0 of the noise state word ``w`` as the state register holds it at the E5 edge, before that edge updates it.
+* At E5 the sum becomes ``x = out + tones + (DITHER ? d : 0)``.
+
+The bit enters ahead of quantization in both modulator iterations, because both take the same ``x``, and it stays out of the residual loop.
+
+ECO B: rounding of the biquad output
+------------------------------------
+
+* The biquad output becomes ``clamp(round((p - A1 s) / 2^10), -32768, 32767)`` while ``NOISE_EN`` is set, where ``round`` takes the nearest integer and a tie to the even one.
+  The state keeps truncation.
+* The output register keeps the truncated and saturated value.
+  A one-bit register ``round_up``, cleared with it, takes 1 when the accumulator ``a = p - A1 s`` lies in the state's range, ``floor(a / 2^10)`` is not 32767, and ``a[9:0]`` is above 512, or equal to 512 with ``a[10]`` set.
+* At E5 the sum adds ``round_up``: ``x = out + round_up + tones + (DITHER ? d : 0)``.
+
+Rounding first and saturating after gives the same result, because ``round_up`` is 0 where the rounded value would leave the range.
 
 Floorplan
 =========

@@ -10,6 +10,7 @@ module jig_clkgen (
 );
 
   logic divider_q;
+  logic divider_clk;
   logic clear;
 
   // DIVIDE BY TWO
@@ -17,7 +18,16 @@ module jig_clkgen (
   // alone keeps the cfg_clk phase.
   assign clear = word_reset & cfg_reset;
 
-  always_ff @(posedge clk) begin
+  // In test_mode the divider, a scan flop, is clocked from the cfg_clk tree like the registers
+  // beside it in its chain, instead of from the root ahead of them.
+  jig_clock_mux u_divider_clock_mux (
+    .clock0 (clk),
+    .clock1 (cfg_clk),
+    .select (test_mode),
+    .clock  (divider_clk)
+  );
+
+  always_ff @(posedge divider_clk) begin
     if (clear) begin
       divider_q <= 1'b0;
     end else begin
