@@ -297,4 +297,23 @@ Floorplan
 =========
 
 The outline is 1.6:1 (width to height) from 48% starting utilization of the synthesized cells plus the macros.
-It is recomputed from the first synthesis and fixed at RTL freeze; the figures are in the run records and are copied here at freeze.
+The RTL is frozen at commit 0f763c9, and its synthesis (47,764 cells, 249,399 um2, with 1,194,518 um2 of macros) fixes the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Die
+     - 2,210.76
+     - 1,381.76
+     - 3.0547
+   * - Core
+     - 2,193.28
+     - 1,370.88
+     - 3.0067
+
+The core holds 48.0% at the start.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and ECO A and ECO B are patches of the frozen RTL.
