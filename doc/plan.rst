@@ -201,8 +201,10 @@ The external AXI4-Lite master runs on ``cfg_clk_o``, and the AXI4-Lite budgets c
 ``cfg_clk`` and ``clk`` are synchronous: paths between them are timed as single-cycle paths on the word clock, and no synchronizer sits between them.
 
 In ``test_mode`` a clock mux puts ``clk`` on the ``cfg_clk`` tree, so scan shift runs on one clock and needs no lockup latches.
-A second clock mux clocks the divider itself from ``clk`` in functional use and from the ``cfg_clk`` tree in ``test_mode``.
-The divider is a scan flop, and in shift it is then clocked at the depth of the registers around it instead of at the root, about 2.4 ns ahead of them at ss.
+The divider itself is clocked through a second clock mux whose two inputs both carry ``clk``.
+The clock tree takes the functional input at the root, so that ``cfg_clk`` starts early, and the test input at a leaf.
+The divider is a scan flop, and in shift it is then clocked at the depth of the registers of its chain instead of at the root, about 2.4 ns ahead of them at ss.
+A test input taken from the ``cfg_clk`` tree would close a loop through the divider, which the timer cuts on the ``cfg_clk`` path itself.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``jig_clock_gate``) stop the datapath of a channel that is off and the tone registers after E1 of a tone that is off.
 The test enable of each gate is ``scan_en``.

@@ -18,11 +18,12 @@ module jig_clkgen (
   // alone keeps the cfg_clk phase.
   assign clear = word_reset & cfg_reset;
 
-  // In test_mode the divider, a scan flop, is clocked from the cfg_clk tree like the registers
-  // beside it in its chain, instead of from the root ahead of them.
+  // Both inputs carry clk, but the clock tree takes them at different depths: the functional input
+  // at the root, so that cfg_clk starts early, and the test input at a leaf, so that in scan shift
+  // the divider, a scan flop, is clocked with the registers of its chain and not 2.4 ns ahead of them.
   jig_clock_mux u_divider_clock_mux (
     .clock0 (clk),
-    .clock1 (cfg_clk),
+    .clock1 (clk),
     .select (test_mode),
     .clock  (divider_clk)
   );
