@@ -23,16 +23,24 @@ scan-sim-bad:
 # Skew, insertion delay, SRAM and cfg_clk offsets and clock network slew, one openroad session a mode and
 # corner, on the latest database with a tree (results/6_final.odb, 5_*.odb, 4_cts.odb) or CLOCK_DB.
 # The -bad run first swaps the clock buffer with the most sinks for a clkbuf_1, written to build/post/.
-CLOCK_DB   ?=
-CLOCK_ARGS ?=
+# The -spef-bad run reads a copy of the SPEF with one clock net renamed and another one's parasitics left out.
+# CLOCK_SPEF_DIR names the directory with one SPEF a corner, by default sign-off's or the flow's newest.
+CLOCK_DB       ?=
+CLOCK_SPEF_DIR ?=
+CLOCK_ARGS     ?=
+CLOCK_RUN = $(PYTHON) checks/clock/run_clock.py --flow-dir $(or $(FLOW_DIR),build/flow) $(if $(CLOCK_DB),--db $(CLOCK_DB)) \
+            $(if $(CLOCK_SPEF_DIR),--spef-dir $(CLOCK_SPEF_DIR)) $(CLOCK_ARGS)
 
-.PHONY: clock-check clock-check-bad post-check post-check-bad
+.PHONY: clock-check clock-check-bad clock-check-spef-bad post-check post-check-bad
 
 clock-check:
-	$(PYTHON) checks/clock/run_clock.py --flow-dir $(or $(FLOW_DIR),build/flow) $(if $(CLOCK_DB),--db $(CLOCK_DB)) $(CLOCK_ARGS)
+	$(CLOCK_RUN)
 
 clock-check-bad:
-	$(PYTHON) checks/clock/run_clock.py --flow-dir $(or $(FLOW_DIR),build/flow) $(if $(CLOCK_DB),--db $(CLOCK_DB)) $(CLOCK_ARGS) --weaken
+	$(CLOCK_RUN) --weaken
+
+clock-check-spef-bad:
+	$(CLOCK_RUN) --damage-spef
 
 # UTILIZATION AND ECO RESERVES
 # Core utilization, setup slack into the E5 sums and biquad outputs at ss, and the local density around

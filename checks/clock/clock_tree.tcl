@@ -21,8 +21,31 @@ if { $tree_built } {
 }
 read_sdc constraints/jig_$mode.sdc
 if { $spef ne "" } {
-  read_spef $spef
-  puts "CLOCKTREE parasitics spef $spef"
+  # Flat net names hold slashes, so the SPEF declares another divider. Read the file with its own
+  # divider and go back to slashes for every name looked up below.
+  if { [catch { exec grep -m1 {^\*DIVIDER} $spef } divider_line] } {
+    error "no *DIVIDER line in $spef"
+  }
+  set spef_divider [lindex $divider_line 1]
+  sta::redirect_string_begin
+  set spef_failed [catch {
+    sta::set_path_divider $spef_divider
+    read_spef $spef
+  } spef_error]
+  sta::set_path_divider /
+  set spef_said [sta::redirect_string_end]
+  puts -nonewline $spef_said
+
+  # A net or pin the reader cannot place is left without parasitics, so any message fails the check.
+  set messages [lsearch -all -inline -not -regexp [split $spef_said \n] {^\s*$}]
+  foreach line [lrange $messages 0 4] {
+    puts "CLOCKTREE spefmessage $line"
+  }
+  puts "CLOCKTREE spefmessages [llength $messages]"
+  if { $spef_failed } {
+    error "read_spef $spef: $spef_error"
+  }
+  puts "CLOCKTREE parasitics spef $spef divider $spef_divider"
 } else {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   estimate_parasitics -placement
@@ -156,7 +179,7 @@ foreach clock [array names mean_of] {
   }
 }
 
-# SLEW ON THE CLOCK NETWORK
+# CLOCK NETWORK
 # Pins the clocks propagate through, and the path from each divider to its clock mux
 set network {}
 foreach pin [get_pins -hierarchical *] {
@@ -167,6 +190,54 @@ foreach pin [get_pins -hierarchical *] {
 foreach pin $divider_pins {
   dict set network [get_full_name $pin] $pin
 }
+
+# ANNOTATION OF THE CLOCK NETS
+# Every driver on the clock network, clock ports included, must carry a parasitic network from the
+# SPEF that reaches all of its loads.
+if { $spef ne "" } {
+  set drivers {}
+  dict for {name pin} $network {
+    if { [$pin is_driver] && [get_nets -quiet -of_objects $pin] ni {"" NULL} } {
+      dict set drivers $name [list $pin [get_full_name [get_nets -of_objects $pin]]]
+    }
+  }
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if { [$source is_top_level_port] && [$source is_driver] } {
+        dict set drivers [get_full_name $source] [list $source [get_full_name $source]]
+      }
+    }
+  }
+
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation_report [sta::redirect_string_end]
+  set partial {}
+  set in_partial 0
+  foreach line [split $annotation_report \n] {
+    if { [regexp {^Found \d+ (partially )?unannotated} $line -> partly] } {
+      set in_partial [expr { $partly ne "" }]
+    } elseif { $in_partial && [regexp {^ (\S+)$} $line -> driver] } {
+      dict set partial $driver 1
+    }
+  }
+
+  set scene [sta::cmd_scene]
+  set unannotated 0
+  dict for {name entry} $drivers {
+    lassign $entry pin net
+    if { ![sta::parasitics_annotated $pin $scene] } {
+      puts "CLOCKTREE unannotated $net driver $name none"
+      incr unannotated
+    } elseif { [dict exists $partial $name] } {
+      puts "CLOCKTREE unannotated $net driver $name partial"
+      incr unannotated
+    }
+  }
+  puts "CLOCKTREE annotated [expr { [dict size $drivers] - $unannotated }] of [dict size $drivers]"
+}
+
+# TREE CELLS AND SLEW
 set buffers 0
 dict for {name pin} $network {
   if { [sta::is_clock $pin] && [get_property $pin direction] eq "output" &&

@@ -34,10 +34,15 @@ def tree_database(flow):
 
 
 # Only the final database has an extraction: sign-off's, the hand-off views', then the flow's own
-def corner_spef(database, corner):
+def corner_spef(database, corner, spef_dir):
+    names = CORNER_NAMES[corner]
+    if spef_dir:
+        found = [path for path in sorted(spef_dir.glob("*.spef")) if any(name in path.stem for name in names[:2])]
+        if len(found) != 1:
+            fail(f"{len(found)} SPEF files for the {corner} corner in {spef_dir}, expected one")
+        return found[0], f"SPEF {found[0]}"
     if database.name != "6_final.odb":
         return None, f"placement estimate: no SPEF belongs to {database.name}"
-    names = CORNER_NAMES[corner]
     candidates = []
     for path in sorted(Path("build/signoff").glob("*/parasitics/*.spef")):
         if any(name in path.stem for name in names[:2]):
@@ -51,6 +56,42 @@ def corner_spef(database, corner):
     return None, "placement estimate: no SPEF newer than the database"
 
 
+# One clock net is renamed, which the reader warns about, and another one's parasitics are left
+# out, which the reader passes over silently. Both must fail the check.
+def damage_spef(source, target):
+    clock_net = re.compile(r"(\*\d+) (clknet_\S+)$")
+    picked = []
+    with open(source) as lines:
+        for line in lines:
+            if line.startswith("*D_NET"):
+                break
+            match = clock_net.match(line.rstrip("\n"))
+            if match:
+                picked.append(match.groups())
+                if len(picked) == 2:
+                    break
+    if len(picked) < 2:
+        fail(f"{source} names fewer than two clknet_ nets in its name map, nothing to damage")
+    (renamed_index, renamed), (dropped_index, dropped) = picked
+    skipping = False
+    changes = 0
+    with open(source) as lines, open(target, "w") as out:
+        for line in lines:
+            if line == f"{renamed_index} {renamed}\n":
+                line = f"{renamed_index} {renamed}_damaged\n"
+                changes += 1
+            elif line.startswith(f"*D_NET {dropped_index} "):
+                skipping = True
+                changes += 1
+            if not skipping:
+                out.write(line)
+            elif line.startswith("*END"):
+                skipping = False
+    if changes != 2:
+        fail(f"damaging {source} made {changes} changes, expected a rename and a left-out net")
+    return renamed, dropped
+
+
 def run(command, log, timeout, env):
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, env=env)
@@ -62,7 +103,11 @@ def run(command, log, timeout, env):
 
 # ONE MODE AND CORNER
 PATTERNS = {
-    "parasitics": re.compile(r"parasitics (spef \S+|estimate placement)"),
+    "parasitics": re.compile(r"parasitics (spef \S+ divider \S+|estimate placement)"),
+    "spefmessage": re.compile(r"spefmessage (.*)"),
+    "spefmessages": re.compile(r"spefmessages (\d+)"),
+    "unannotated": re.compile(r"unannotated (\S+) driver (\S+) (none|partial)"),
+    "annotated": re.compile(r"annotated (\d+) of (\d+)"),
     "session": re.compile(r"session (\w+) (\w+) (\S+) (propagated|ideal)"),
     "sinks": re.compile(rf"sinks (\d+) unclocked (\d+)"),
     "unclocked": re.compile(r"unclocked (\S+)"),
@@ -93,13 +138,15 @@ def parse(lines, label):
             return None, f"{label}: unparsed line '{line}'"
         found[key].append(match.groups())
     missing = [key for key in REQUIRED if not found[key]]
+    if found["parasitics"] and found["parasitics"][0][0].startswith("spef"):
+        missing += [key for key in ("spefmessages", "annotated") if not found[key]]
     if missing:
         return None, f"{label}: no {', '.join(missing)} section in the output"
     return found, None
 
 
 def session(args, database, mode, corner, out):
-    spef, note = corner_spef(database, corner) if args.tree else (None, "placement estimate, ideal clocks")
+    spef, note = args.spefs[corner]
     env = dict(os.environ, CLOCK_DB=str(database), CLOCK_MODE=mode, CLOCK_CORNER=corner,
                CLOCK_SPEF=str(spef or ""), CLOCK_TREE_BUILT="1" if args.tree else "0",
                CLOCK_THREADS=str(args.threads), CLOCK_SLEW_MAX=str(args.slew_max))
@@ -122,8 +169,27 @@ def session(args, database, mode, corner, out):
 # FIGURES AGAINST THE LIMITS
 def judge(args, mode, corner, found):
     failures = []
+    unread = False
     buffers = int(found["buffers"][0][0])
     lines = [f"CLOCK {mode} {corner} ({found['session'][0][2]}, {found['note']}, {buffers} tree buffers and inverters)"]
+    if found["spefmessages"]:
+        said = int(found["spefmessages"][0][0])
+        annotated, nets = map(int, found["annotated"][0])
+        missing = found["unannotated"]
+        verdict = said == 0 and not missing
+        lines.append(f"  parasitics: divider {found['parasitics'][0][0].split()[-1]}, reader messages {said}, "
+                     f"clock nets annotated {annotated} of {nets} {'ok' if verdict else 'MISSED'}")
+        for (text,) in found["spefmessage"]:
+            lines.append(f"    {text}")
+        for net, driver, kind in missing[:10]:
+            lines.append(f"    {'no parasitics' if kind == 'none' else 'loads missing'}: {net} (driver {driver})")
+        unread = not verdict
+        if said:
+            failures.append(f"read_spef printed {said} warning or error lines, the first {found['spefmessage'][0][0]}")
+        if missing:
+            failures.append(f"{len(missing)} of {nets} clock nets not annotated from the SPEF, first {missing[0][0]}")
+    else:
+        lines.append("  parasitics: estimated from placement, no SPEF read")
     sinks, unclocked = map(int, found["sinks"][0])
     if unclocked:
         failures.append(f"{unclocked} register clock pins reach no clock")
@@ -175,7 +241,7 @@ def judge(args, mode, corner, found):
         lines.append(f"    {float(slew):6.3f}  {pin}  {cell}")
     if not verdict:
         failures.append(f"{over} clock network pins over {limit:.3f} ns, worst {worst:.3f} at {found['slew'][0][1]}")
-    return lines, failures
+    return lines, failures, unread
 
 
 def main():
@@ -184,6 +250,8 @@ def main():
     parser.add_argument("--db", help="database to check; default the latest of 6_final, 5_*, 4_cts")
     parser.add_argument("--pre-tree", action="store_true", help="3_place.odb with ideal clocks, for parsing only")
     parser.add_argument("--weaken", action="store_true", help="swap the clock buffer with most sinks for a clkbuf_1 first")
+    parser.add_argument("--spef-dir", type=Path, help="directory holding one SPEF a corner; default sign-off's, then the flow's")
+    parser.add_argument("--damage-spef", action="store_true", help="rename one clock net and drop another in a copy of the SPEF")
     parser.add_argument("--skew-max", type=float, default=0.25)
     parser.add_argument("--offset-max", type=float, default=0.30)
     parser.add_argument("--slew-max", type=float, default=0.5)
@@ -211,7 +279,9 @@ def main():
     for lib in ("sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"):
         if not Path(f"build/views/lib/{lib}.lib").is_file():
             fail(f"missing build/views/lib/{lib}.lib")
-    out = Path(args.out) / ("weak" if args.weaken else "check")
+    if args.spef_dir and not args.spef_dir.is_dir():
+        fail(f"missing SPEF directory {args.spef_dir}")
+    out = Path(args.out) / ("weak" if args.weaken else "spef_bad" if args.damage_spef else "check")
     out.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
 
@@ -230,19 +300,36 @@ def main():
                 print(f"CLOCK {line[len('CLOCKTREE '):]}")
         database = weak
 
+    args.spefs = {}
+    for corner in CORNERS:
+        args.spefs[corner] = corner_spef(database, corner, args.spef_dir) if args.tree else (None, "placement estimate, ideal clocks")
+    if args.damage_spef:
+        damaged = {}
+        for corner, (spef, note) in args.spefs.items():
+            if spef is None:
+                fail(f"no SPEF to damage for the {corner} corner ({note})")
+            if spef not in damaged:
+                copy = out / f"{spef.stem}_damaged.spef"
+                damaged[spef] = (copy, *damage_spef(spef, copy))
+            copy, renamed, dropped = damaged[spef]
+            args.spefs[corner] = (copy, f"SPEF {copy}, damaged copy of {spef}")
+            print(f"CLOCK damaged {spef} into {copy}: {renamed} renamed, parasitics of {dropped} left out")
+
     print(f"CLOCK database {database}{'' if args.tree else ' PRE-TREE: ideal clocks, figures for parsing only'}")
     # One session a mode and corner: with several corners loaded, generated clocks mix their latencies
     jobs = [(mode, corner) for mode in MODES for corner in CORNERS]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda job: session(args, database, *job, out), jobs))
     failures = []
+    unread = 0
     for (mode, corner), (found, error) in zip(jobs, results):
         if error:
             failures.append(error)
             print(f"CLOCK {mode} {corner}: {error}")
             continue
-        lines, missed = judge(args, mode, corner, found)
+        lines, missed, spef_unread = judge(args, mode, corner, found)
         print("\n".join(lines))
+        unread += spef_unread
         failures += [f"{mode}/{corner}: {text}" for text in missed]
     seconds = time.monotonic() - start
     if not args.tree:
@@ -253,6 +340,9 @@ def main():
     if failures:
         for text in failures:
             print(f"CLOCK MISSED {text}")
+        if unread:
+            fail(f"SPEF not read cleanly onto the clock network in {unread} of {len(jobs)} sessions, so the figures are "
+                 f"not sign-off's ({seconds:.0f} s, logs in {out})")
         fail(f"{len(failures)} limits missed or sessions failed ({seconds:.0f} s, logs in {out})")
     print(f"CLOCK RESULT PASS ({seconds:.0f} s, logs in {out})")
 
