@@ -299,7 +299,7 @@ Floorplan
 =========
 
 The outline is 1.6:1 (width to height) from 48% starting utilization of the synthesized cells plus the macros.
-The RTL is frozen at commit 0f763c9, and its synthesis (47,764 cells, 249,399 um2, with 1,194,518 um2 of macros) fixes the outline:
+The RTL is frozen at commit 54e1646, and its synthesis (47,764 cells, 249,399 um2, with 1,194,518 um2 of macros) fixes the outline:
 
 .. list-table::
    :header-rows: 1
