@@ -8,6 +8,7 @@ export TMPDIR ?= /tmp
 include flow.mk
 include checks.mk
 include views.mk
+include eco.mk
 
 .PHONY: all ci model-test cases bench mutants early signoff clean
 
