@@ -10,7 +10,7 @@ include checks.mk
 include views.mk
 include eco.mk
 
-.PHONY: all ci model-test cases bench mutants early signoff clean
+.PHONY: all ci model-test cases bench mutants eco-bench early signoff clean
 
 all: place
 
@@ -28,19 +28,55 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) --only coverage,mutants --out build/signoff/mutants
 
+# The testbench on each ECO's patched copy
+eco-bench: eco-src-a eco-src-ab
+	cd build/eco_a/src && $(SIGNOFF) run signoff/jig_eco_a.toml -j $(THREADS) --only design,bench --out build/signoff/bench
+	cd build/eco_ab/src && $(SIGNOFF) run signoff/jig_eco_ab.toml -j $(THREADS) --only design,bench --out build/signoff/bench
+
 # CONSTRAINTS ON THE PLACED DATABASE
 early: $(FLOW_DIR)/3_1_global_place.odb
 	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) --early $(FLOW_DIR)/3_1_global_place.odb --out build/signoff/early
 
 # SIGN-OFF
-# The whole run, from a clean checkout to the repaired GDS, then the project's own checks and the command.
-signoff: eco
-	$(MAKE) xsim scan-sim clock-check post-check views CLOCK_DB=$(ECO_DIR)/results/6_final.odb \
-	  POST_DB=$(ECO_DIR)/results/6_final.odb VIEWS_FINAL=$(ECO_DIR)/results/6_final
-	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(ECO_DIR) --out build/signoff/jig
+# The whole run from a clean checkout: the base to its repaired GDS, ECO A on it and ECO B on that.
+# Each database gets the command's whole run (inside its patched copy for the ECOs), then the
+# project's own checks on it: scan shift on its final netlist and the clock tree figures on
+# sign-off's SPEF; the base also the four-state run, utilization with the ECO reserves, and the
+# hand-off views. Every step runs, and the target fails at the end if any failed.
+ECO_A_DIR  := build/eco_a/work/flow
+ECO_AB_DIR := build/eco_ab/work/flow
+
+signoff: repair eco-a eco-ab
+	@failed=""; \
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --out build/signoff/jig || failed="$$failed jig"; \
+	$(MAKE) xsim || failed="$$failed xsim"; \
+	$(MAKE) scan-sim FLOW_DIR=$(FLOW_DIR) SCAN_NETLIST=$(REPAIR_DIR)/results/6_final.v SCAN_OUT=build/checks/scan_base \
+	  || failed="$$failed scan-sim"; \
+	$(MAKE) clock-check CLOCK_DB=$(REPAIR_DIR)/results/6_final.odb CLOCK_SPEF_DIR=build/signoff/jig/parasitics \
+	  || failed="$$failed clock-check"; \
+	$(MAKE) post-check POST_DB=$(REPAIR_DIR)/results/6_final.odb || failed="$$failed post-check"; \
+	$(MAKE) views VIEWS_FINAL=$(REPAIR_DIR)/results/6_final || failed="$$failed views"; \
+	(cd build/eco_a/src && $(SIGNOFF) run signoff/jig_eco_a.toml -j $(THREADS) \
+	  -D start=$(abspath $(REPAIR_DIR)) --out build/signoff/jig_eco_a) || failed="$$failed jig_eco_a"; \
+	(cd build/eco_a/src && $(MAKE) xsim) || failed="$$failed xsim_eco_a"; \
+	$(MAKE) scan-sim FLOW_DIR=$(ECO_A_DIR) SCAN_NETLIST=$(ECO_A_DIR)/results/6_final.v SCAN_OUT=build/checks/scan_eco_a \
+	  || failed="$$failed scan-sim_eco_a"; \
+	$(MAKE) clock-check CLOCK_DB=$(ECO_A_DIR)/results/6_final.odb CLOCK_SPEF_DIR=build/eco_a/work/signoff/jig_eco_a/parasitics \
+	  || failed="$$failed clock-check_eco_a"; \
+	$(MAKE) views VIEWS_FINAL=$(ECO_A_DIR)/results/6_final VIEWS_DIR=build/views/handoff_eco_a || failed="$$failed views_eco_a"; \
+	(cd build/eco_ab/src && $(SIGNOFF) run signoff/jig_eco_ab.toml -j $(THREADS) \
+	  -D start=$(abspath $(ECO_A_DIR)) --out build/signoff/jig_eco_ab) || failed="$$failed jig_eco_ab"; \
+	(cd build/eco_ab/src && $(MAKE) xsim) || failed="$$failed xsim_eco_ab"; \
+	$(MAKE) scan-sim FLOW_DIR=$(ECO_AB_DIR) SCAN_NETLIST=$(ECO_AB_DIR)/results/6_final.v SCAN_OUT=build/checks/scan_eco_ab \
+	  || failed="$$failed scan-sim_eco_ab"; \
+	$(MAKE) clock-check CLOCK_DB=$(ECO_AB_DIR)/results/6_final.odb CLOCK_SPEF_DIR=build/eco_ab/work/signoff/jig_eco_ab/parasitics \
+	  || failed="$$failed clock-check_eco_ab"; \
+	$(MAKE) views VIEWS_FINAL=$(ECO_AB_DIR)/results/6_final VIEWS_DIR=build/views/handoff_eco_ab || failed="$$failed views_eco_ab"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAILED:$$failed"; exit 1; fi; \
+	echo "SIGNOFF TARGET: every step passed"
 
 # CONTINUOUS INTEGRATION
-ci: model-test xsim bench mutants flow-ci early floorplan-check
+ci: model-test xsim bench mutants eco-bench flow-ci early floorplan-check
 
 
 clean:

@@ -12,12 +12,17 @@ xsim:
 xsim-bad:
 	$(PYTHON) checks/xsim/run_xsim.py --fault $(XSIM_FAULT)
 
-# Reads $(FLOW_DIR)/3_place.odb and scan_chains.txt as they stand; run make place first
+# Reads scan_chains.txt of $(FLOW_DIR) and SCAN_NETLIST, by default a netlist written from 3_place.odb
+SCAN_NETLIST ?=
+SCAN_OUT     ?= build/checks/scan
+SCAN_RUN = $(PYTHON) checks/scan/run_scan.py --flow-dir $(or $(FLOW_DIR),build/flow) --out $(SCAN_OUT) \
+           $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
+
 scan-sim:
-	$(PYTHON) checks/scan/run_scan.py --flow-dir $(or $(FLOW_DIR),build/flow)
+	$(SCAN_RUN)
 
 scan-sim-bad:
-	$(PYTHON) checks/scan/run_scan.py --flow-dir $(or $(FLOW_DIR),build/flow) --cut-chain $(SCAN_CUT_CHAIN)
+	$(SCAN_RUN) --cut-chain $(SCAN_CUT_CHAIN)
 
 # CLOCK TREE FIGURES
 # Skew, insertion delay, SRAM and cfg_clk offsets and clock network slew, one openroad session a mode and

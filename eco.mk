@@ -38,3 +38,41 @@ build/eco_ab/stamps/src.sha: $(ECO_SOURCES) $(ECO_AB_PATCHES) FORCE
 
 build/eco_ab/stamps/src.done: build/eco_ab/stamps/src.sha
 	$(call eco_source,build/eco_ab,$(ECO_AB_PATCHES))
+
+# ECO DATABASES
+# Each change is synthesized in its copy by the same flow, compared with the database it patches by
+# scripts/eco_netlist.py, and applied to that database by flow/eco_apply.tcl with sign-off's
+# parasitics of it. A runs on the repaired base, B on the result of A.
+ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8,build/views/lib/$(macro).lib)
+
+.PHONY: eco-a eco-ab
+
+# $(1) change, $(2) its database folder, $(3) the folder of the database it patches, $(4) that one's chains
+define eco_database
+$(2)/results/1_synth.v: build/$(1)/stamps/src.done
+	$$(MAKE) -C build/$(1)/src synth FLOW_DIR=build/flow NTONES=$$(NTONES)
+
+build/$(1)/patch.tcl: $(2)/results/1_synth.v $(3)/results/6_final.v scripts/eco_netlist.py
+	$$(PYTHON) scripts/eco_netlist.py --base $(3)/results/6_final.v --new $(2)/results/1_synth.v \
+	  $$(foreach lib,$$(ECO_LIBERTY),--liberty $$(lib)) --prefix $(1) --tcl $$@ --report build/$(1)/patch.txt
+
+build/$(1)/parasitics.done: $(3)/results/6_final.odb
+	$$(SIGNOFF) run signoff/jig.toml -j $$(THREADS) -D flow=$(3) --only parasitics --out build/$(1)/start_signoff
+	touch $$@
+
+$(2)/results/6_final.odb: build/$(1)/patch.tcl build/$(1)/parasitics.done flow/eco_apply.tcl eco/$(subst eco_ab,eco_b,$(1)).tcl $$(STAGE_SETUP)
+	mkdir -p $(2)/results
+	ECO_START=$(3)/results/6_final.odb ECO_PATCH=build/$(1)/patch.tcl ECO_SETUP=eco/$(subst eco_ab,eco_b,$(1)).tcl \
+	  ECO_SPEF_DIR=build/$(1)/start_signoff/parasitics ECO_CHAINS=$(4) FLOW_DIR=$(2) \
+	  $$(OPENROAD) -no_init -log $(2)/eco_apply.log -exit flow/eco_apply.tcl
+
+$(2)/results/6_final.gds: $(2)/results/6_final.odb
+	$$(call stream_gds,$(2))
+endef
+
+$(eval $(call eco_database,eco_a,build/eco_a/work/flow,$(REPAIR_DIR),$(FLOW_DIR)/scan_chains.txt))
+$(eval $(call eco_database,eco_ab,build/eco_ab/work/flow,build/eco_a/work/flow,build/eco_a/work/flow/scan_chains.txt))
+
+eco-a: build/eco_a/work/flow/results/6_final.gds
+eco-ab: build/eco_ab/work/flow/results/6_final.gds

@@ -15,7 +15,7 @@ SRAM_VIEWS  := $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kb
   build/views/lef/$(macro).lef build/views/lib/$(macro).lib)
 STAGE_SETUP := flow/load.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan global-place place cts global-route route final eco flow-ci floorplan-check floorplan-check-fault \
+.PHONY: synth floorplan global-place place cts global-route route final repair flow-ci floorplan-check floorplan-check-fault \
   place-image route-image FORCE
 
 # CONTENT STAMPS
@@ -27,9 +27,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(STAMP_DIR)/views.sha: scripts/sram_views.py FORCE
+# The SRAM views are shared by every flow folder, so their stamp stays beside them.
+build/views/views.sha: scripts/sram_views.py FORCE
 	$(stamp)
-$(STAMP_DIR)/synth.sha: design.json $(RTL_FILES) flow/config.mk $(SDC_FILES) $(STAMP_DIR)/views.sha FORCE
+$(STAMP_DIR)/synth.sha: design.json $(RTL_FILES) flow/config.mk $(SDC_FILES) build/views/views.sha FORCE
 	$(stamp)
 $(STAMP_DIR)/floorplan.sha: $(FLOW_DIR)/results/1_2_yosys.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/pdn.tcl flow/scan_replace.tcl $(STAGE_SETUP) FORCE
@@ -52,7 +53,7 @@ $(STAMP_DIR)/finish.sha: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/report_s
 	$(stamp)
 
 # SRAM VIEWS
-$(SRAM_VIEWS): $(STAMP_DIR)/views.sha
+$(SRAM_VIEWS): build/views/views.sha
 	$(PYTHON) scripts/sram_views.py --out build/views
 
 # SYNTHESIS
@@ -157,20 +158,22 @@ $(FLOW_DIR)/results/6_final.gds: $(FLOW_DIR)/results/6_final.odb
 # POST-ROUTE REPAIR
 # The repair reads sign-off's own extraction of the routed database, because the flow's
 # estimates are lighter than the parasitics that sign-off times. The result goes to its own folder.
-ECO_DIR := $(FLOW_DIR)/eco
+REPAIR_DIR := $(FLOW_DIR)/repair
 
-eco: $(ECO_DIR)/results/6_final.gds
+repair: $(REPAIR_DIR)/results/6_final.gds
 
-$(ECO_DIR)/results/6_final.odb: $(FLOW_DIR)/results/6_final.gds flow/eco_repair.tcl $(STAGE_SETUP)
-	rm -rf $(ECO_DIR)
-	mkdir -p $(ECO_DIR)/results
-	cp $(FLOW_DIR)/results/1_synth.v $(FLOW_DIR)/results/6_final.odb $(FLOW_DIR)/results/6_final.def $(ECO_DIR)/results/
-	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(FLOW_DIR) --only parasitics --out build/signoff/pre_eco
-	ECO_SPEF_DIR=build/signoff/pre_eco/parasitics FLOW_DIR=$(ECO_DIR) \
-	  $(OPENROAD) -no_init -log $(ECO_DIR)/eco_repair.log -exit flow/eco_repair.tcl
+$(REPAIR_DIR)/results/6_final.odb: $(FLOW_DIR)/results/6_final.gds flow/late_clusters.tcl flow/route_repair.tcl $(STAGE_SETUP)
+	rm -rf $(REPAIR_DIR)
+	mkdir -p $(REPAIR_DIR)/results
+	cp $(FLOW_DIR)/results/1_synth.v $(FLOW_DIR)/results/6_final.odb $(FLOW_DIR)/results/6_final.def $(REPAIR_DIR)/results/
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(FLOW_DIR) --only parasitics --out build/signoff/pre_repair
+	REPAIR_SPEF_DIR=build/signoff/pre_repair/parasitics REPAIR_LATE_CLUSTERS=$(REPAIR_DIR)/late_clusters.txt \
+	  FLOW_DIR=$(REPAIR_DIR) $(OPENROAD) -no_init -log $(REPAIR_DIR)/late_clusters.log -exit flow/late_clusters.tcl
+	REPAIR_SPEF_DIR=build/signoff/pre_repair/parasitics REPAIR_LATE_CLUSTERS=$(REPAIR_DIR)/late_clusters.txt \
+	  FLOW_DIR=$(REPAIR_DIR) $(OPENROAD) -no_init -log $(REPAIR_DIR)/route_repair.log -exit flow/route_repair.tcl
 
-$(ECO_DIR)/results/6_final.gds: $(ECO_DIR)/results/6_final.odb
-	$(call stream_gds,$(ECO_DIR))
+$(REPAIR_DIR)/results/6_final.gds: $(REPAIR_DIR)/results/6_final.odb
+	$(call stream_gds,$(REPAIR_DIR))
 
 route-image: $(FLOW_DIR)/route.png
 

@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 # The builder puts every sink that is not a register on a macro tree of its own and balances it
 # against the registers with chains of delay buffers: six ahead of the ungated registers, up to
 # eleven ahead of an SRAM, so the word clock spread 1 ns at ss and an SRAM pin sat 0.96 ns off
-# the registers' mean. The SRAM clock pins, the divider, the mux's test input and the forwarding
-# buffer are taken off before the build and hung on the finished tree.
+# the registers' mean. The SRAM clock pins, the divider's clock mux, the test mux's test input and
+# the forwarding buffer are taken off before the build and hung on the finished tree.
 set driver [get_pins -of_objects [get_nets -of_objects [get_pins u_clkgen/u_clock_mux/u_cell/A0]] \
   -filter "direction == output"]
 while { [get_property [get_lib_cells -of_objects [$driver instance]] is_buffer] } {
@@ -33,9 +33,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set off_tree [concat $sram_pins [list [sta::sta_to_db_pin [get_pins $divider/CLK]] \
+set divider_mux [$block findInst u_clkgen/u_divider_clock_mux/u_cell]
+set off_tree [concat $sram_pins [list [$divider_mux findITerm A0] [$divider_mux findITerm A1] \
   [sta::sta_to_db_pin [get_pins u_clkgen/u_clock_mux/u_cell/A1]] [$forward findITerm A]]]
-puts "CLOCK [llength $sram_pins] SRAM clock pins, $divider, the mux's test input and the forwarding buffer off the tree"
+puts "CLOCK [llength $sram_pins] SRAM clock pins, the divider's clock mux, the test mux's test input and the forwarding buffer off the tree"
 $forward setDoNotTouch 0
 foreach iterm $off_tree {
   $iterm disconnect
@@ -63,13 +64,10 @@ set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 set root_net [[$port_buffer findITerm X] getNet]
 
 # CONFIGURATION CLOCK
-# The divider and the mux's test input hang on the port buffer, the mux takes the divider's Q
-# without the repair buffer that serves its other loads, both are upsized, and any delay buffers
-# ahead of the cfg_clk tree are taken out.
-puts "CLOCK divider $divider hung on the port buffer"
-foreach pin [list [get_pins $divider/CLK] [get_pins u_clkgen/u_clock_mux/u_cell/A1]] {
-  [sta::sta_to_db_pin $pin] connect $root_net
-}
+# The mux's test input hangs on the port buffer, the mux takes the divider's Q without the repair
+# buffer that serves its other loads, both are upsized, and any delay buffers ahead of the cfg_clk
+# tree are taken out. The divider's own clock mux is hung on the tree further down.
+[sta::sta_to_db_pin [get_pins u_clkgen/u_clock_mux/u_cell/A1]] connect $root_net
 set select_pin [sta::sta_to_db_pin [get_pins u_clkgen/u_clock_mux/u_cell/A0]]
 $select_pin disconnect
 $select_pin connect [sta::sta_to_db_net [get_nets -of_objects [get_pins $divider/Q]]]
@@ -198,6 +196,94 @@ foreach trunk [trunk_nets $root_net] {
   incr index
 }
 
+# LEAF CLUSTERS OF THE SMALL TREES
+# The builder groups sinks into local clusters only on nets of more than 200, so the ungated
+# registers (91) and each tone gate's (79) got a plain H-tree with leaves of up to 16 registers
+# over 250 to 500 um, and up to 0.31 ns of slew at tt on their clock pins against sign-off's
+# 0.15 ns. Their leaves are split into clusters of at most 8 registers within 40 um, each behind a
+# clkbuf_8 at its centre.
+proc register_iterms { net } {
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match *df* [[[$iterm getInst] getMaster] getName]] &&
+         [[$iterm getInst] getName] ne $::divider } {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc clusters { iterms size reach } {
+  set groups {}
+  while { [llength $iterms] > 0 } {
+    set cx 0.0
+    set cy 0.0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set cx [expr { $cx + $x / double([llength $iterms]) }]
+      set cy [expr { $cy + $y / double([llength $iterms]) }]
+    }
+    # seed: the register farthest from the centre of those left
+    set seed ""
+    set far -1
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr { abs($x - $cx) + abs($y - $cy) }]
+      if { $distance > $far } {
+        set far $distance
+        set seed $iterm
+      }
+    }
+    lassign [[$seed getInst] getLocation] sx sy
+    set ranked {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend ranked [list [expr { abs($x - $sx) + abs($y - $sy) }] $iterm]
+    }
+    set group {}
+    set rest {}
+    foreach entry [lsort -real -index 0 $ranked] {
+      lassign $entry distance iterm
+      if { [llength $group] < $size && $distance <= $reach } {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lappend groups $group
+    set iterms $rest
+  }
+  return $groups
+}
+
+set trees [list ungated [leaf_nets $root_net 0]]
+foreach inst [$block getInsts] {
+  if { [string match *sdlclkp* [[$inst getMaster] getName]] && [string match *u_tone_gate* [$inst getName]] } {
+    lappend trees [$inst getName] [leaf_nets [[$inst findITerm GCLK] getNet] 0]
+  }
+}
+set index 0
+foreach {tree leaves} $trees {
+  set count 0
+  foreach leaf $leaves {
+    foreach group [clusters [register_iterms $leaf] 8 [expr { 40 * $dbu }]] {
+      set x 0.0
+      set y 0.0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set x [expr { $x + $inst_x / double([llength $group]) / $dbu }]
+        set y [expr { $y + $inst_y / double([llength $group]) / $dbu }]
+      }
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location [list $x $y] \
+        -load_pins [lmap iterm $group { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+        -buffer_name clkbuf_cluster_$index -net_name clknet_cluster_$index
+      incr index
+      incr count
+    }
+  }
+  puts "CLOCK $tree: [llength $leaves] leaves, $count clusters"
+}
+
 # FORWARDED CLOCK
 # The AXI4-Lite budgets count from cfg_clk_o. Taken from the mux, the pin ran 1.9 ns ahead of the
 # configuration registers, which the AXI inputs would have to make up in hold buffers. The
@@ -216,6 +302,46 @@ foreach pin [get_pins -of_objects [get_cells u_axil/*] -filter "is_register_cloc
 [$forward findITerm A] connect [sta::sta_to_db_net [get_nets -of_objects $nearest]]
 $forward setDoNotTouch 1
 puts "CLOCK cfg_clk_o taken from the leaf of [get_full_name $nearest]"
+
+# DIVIDER CLOCK
+# The divider's clock mux stands beside the port. Its functional input takes the port net ahead of
+# the port buffer, which makes up for the mux's own delay, so cfg_clk starts as early as with the
+# divider on the root. Its test input takes the word clock net one level above the leaf nearest the
+# port, so that in shift the divider, a scan flop on a port path from scan_en, is clocked about
+# with the registers' mean and not 2.4 ns ahead of it. A clkbuf_16 halfway drives a far divider.
+lassign [$port_buffer getLocation] port_x port_y
+set nearest ""
+set nearest_distance 1e12
+foreach leaf [leaf_nets $root_net 0] {
+  set leaf_driver [$leaf getFirstOutput]
+  if { $leaf_driver eq "NULL" } {
+    continue
+  }
+  lassign [[$leaf_driver getInst] getLocation] x y
+  set distance [expr { abs($x - $port_x) + abs($y - $port_y) }]
+  if { $distance < $nearest_distance } {
+    set nearest_distance $distance
+    set nearest [$leaf_driver getInst]
+  }
+}
+set divider_feed [[$nearest findITerm A] getNet]
+if { [$divider_feed getName] eq [$root_net getName] } {
+  error "the word clock leaf [$nearest getName] hangs on the root itself"
+}
+[$divider_mux findITerm A0] connect [[$block findBTerm clk] getNet]
+[$divider_mux findITerm A1] connect $divider_feed
+replace_cell u_clkgen/u_divider_clock_mux/u_cell sky130_fd_sc_hd__mux2_8
+$divider_mux setLocation [expr { round($port_x) }] [expr { round($port_y + 2720 * $dbu / 1000) }]
+$divider_mux setPlacementStatus PLACED
+lassign [[$block findInst $divider] getLocation] divider_x divider_y
+set divider_distance [expr { (abs($divider_x - $port_x) + abs($divider_y - $port_y)) / double($dbu) }]
+if { $divider_distance > 150 } {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $divider/CLK] \
+    -location [list [expr { ($port_x + $divider_x) / 2.0 / $dbu }] [expr { ($port_y + $divider_y) / 2.0 / $dbu }]] \
+    -buffer_name clkbuf_divider -net_name clknet_divider
+}
+puts [format "CLOCK divider clock mux at the port, test input above the word clock leaf %s, divider %.0f um away" \
+  [$nearest getName] $divider_distance]
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM clock pin gets a clkbuf_8 of its own beside the pin, fed from the net that feeds the
@@ -354,13 +480,16 @@ print_branches $means
 
 # SRAM clock pins after the balance: a pin more than 0.15 ns ahead of the registers' mean gets
 # clkbuf_16 stages ahead of its buffer, since its short branch runs lightly loaded.
-set all_times {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  if { [get_full_name [$pin instance]] ne $::divider } {
-    lappend all_times [expr { [lindex [dict values $corners] 0] * 1e9 }]
+proc word_mean { } {
+  set all_times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if { [get_full_name [$pin instance]] ne $::divider } {
+      lappend all_times [expr { [lindex [dict values $corners] 0] * 1e9 }]
+    }
   }
+  return [expr { [tcl::mathop::+ {*}$all_times] / [llength $all_times] }]
 }
-set word_mean [expr { [tcl::mathop::+ {*}$all_times] / [llength $all_times] }]
+set word_mean [word_mean]
 foreach iterm $sram_pins {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set times [dict get [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise] clk]
@@ -375,6 +504,42 @@ foreach iterm $sram_pins {
     incr index
   }
   puts [format "CLOCK %s %.3f ns from the register mean, %d stages added" $name $offset $stages]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# LATE CLUSTERS
+# A cluster far out on a leaf runs late, and one of the ungated registers' clusters took the seq_in
+# port registers 0.535 ns past the word clock mean at sign-off, against 0.5 ns for port registers.
+# A cluster more than 0.3 ns after the mean takes its clock one level up, from the net that feeds
+# its leaf buffer, which is about one clkbuf_16 stage earlier.
+set word_mean [word_mean]
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_cluster_* [$inst getName]] } {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  set times {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+      lappend times [expr { [lindex [dict values $arrival] 0] * 1e9 }]
+    }
+  }
+  set late [expr { [tcl::mathop::+ {*}$times] / [llength $times] - $word_mean }]
+  if { $late < 0.3 } {
+    continue
+  }
+  set feed [[$inst findITerm A] getNet]
+  set leaf_buffer [[$feed getFirstOutput] getInst]
+  if { ![string match *clkbuf* [[$leaf_buffer getMaster] getName]] } {
+    continue
+  }
+  set upper [[$leaf_buffer findITerm A] getNet]
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $upper
+  puts [format "CLOCK %s %.3f ns after the mean, fed from %s" [$inst getName] $late [$upper getName]]
 }
 detailed_placement
 
