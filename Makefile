@@ -5,6 +5,8 @@ SIGNOFF ?= signoff
 
 export TMPDIR ?= /tmp
 
+.DELETE_ON_ERROR:
+
 include flow.mk
 include checks.mk
 include views.mk

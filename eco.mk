@@ -53,9 +53,14 @@ define eco_database
 $(2)/results/1_synth.v: build/$(1)/stamps/src.done
 	$$(MAKE) -C build/$(1)/src synth FLOW_DIR=build/flow NTONES=$$(NTONES)
 
-build/$(1)/patch.tcl: $(2)/results/1_synth.v $(3)/results/6_final.v scripts/eco_netlist.py
-	$$(PYTHON) scripts/eco_netlist.py --base $(3)/results/6_final.v --new $(2)/results/1_synth.v \
-	  $$(foreach lib,$$(ECO_LIBERTY),--liberty $$(lib)) --prefix $(1) --tcl $$@ --report build/$(1)/patch.txt
+build/$(1)/hand.v: $(3)/results/6_final.odb eco/$(subst eco_ab,eco_b,$(1)).tcl flow/eco_hand.tcl
+	ECO_START=$(3)/results/6_final.odb ECO_SETUP=eco/$(subst eco_ab,eco_b,$(1)).tcl ECO_HAND_NETLIST=$$@ \
+	  $$(OPENROAD) -no_init -log build/$(1)/hand.log -exit flow/eco_hand.tcl
+
+build/$(1)/patch.tcl: $(2)/results/1_synth.v build/$(1)/hand.v scripts/eco_netlist.py
+	$$(PYTHON) scripts/eco_netlist.py --base build/$(1)/hand.v --new $(2)/results/1_synth.v \
+	  $$(foreach lib,$$(ECO_LIBERTY),--liberty $$(lib)) --prefix $(1) --tcl $$@ --report build/$(1)/patch.txt \
+	  $$(foreach glob,$$(shell echo 'source eco/$(subst eco_ab,eco_b,$(1)).tcl; puts [join $$$$patch_sinks]' | tclsh),--sinks '$$(glob)')
 
 build/$(1)/parasitics.done: $(3)/results/6_final.odb
 	$$(SIGNOFF) run signoff/jig.toml -j $$(THREADS) -D flow=$(3) --only parasitics --out build/$(1)/start_signoff

@@ -155,6 +155,11 @@ endef
 $(FLOW_DIR)/results/6_final.gds: $(FLOW_DIR)/results/6_final.odb
 	$(call stream_gds,$(FLOW_DIR))
 
+# The GDS of STREAM_DIR/results/6_final.def alone, without remaking what it came from
+.PHONY: stream-gds
+stream-gds:
+	$(call stream_gds,$(STREAM_DIR))
+
 # POST-ROUTE REPAIR
 # The repair reads sign-off's own extraction of the routed database, because the flow's
 # estimates are lighter than the parasitics that sign-off times. The result goes to its own folder.
@@ -162,7 +167,8 @@ REPAIR_DIR := $(FLOW_DIR)/repair
 
 repair: $(REPAIR_DIR)/results/6_final.gds
 
-$(REPAIR_DIR)/results/6_final.odb: $(FLOW_DIR)/results/6_final.gds flow/late_clusters.tcl flow/route_repair.tcl $(STAGE_SETUP)
+$(REPAIR_DIR)/results/6_final.odb: $(FLOW_DIR)/results/6_final.gds flow/late_clusters.tcl flow/route_repair.tcl \
+  flow/hold_repair.tcl $(STAGE_SETUP) constraints/jig_shift.sdc
 	rm -rf $(REPAIR_DIR)
 	mkdir -p $(REPAIR_DIR)/results
 	cp $(FLOW_DIR)/results/1_synth.v $(FLOW_DIR)/results/6_final.odb $(FLOW_DIR)/results/6_final.def $(REPAIR_DIR)/results/
@@ -171,6 +177,9 @@ $(REPAIR_DIR)/results/6_final.odb: $(FLOW_DIR)/results/6_final.gds flow/late_clu
 	  FLOW_DIR=$(REPAIR_DIR) $(OPENROAD) -no_init -log $(REPAIR_DIR)/late_clusters.log -exit flow/late_clusters.tcl
 	REPAIR_SPEF_DIR=build/signoff/pre_repair/parasitics REPAIR_LATE_CLUSTERS=$(REPAIR_DIR)/late_clusters.txt \
 	  FLOW_DIR=$(REPAIR_DIR) $(OPENROAD) -no_init -log $(REPAIR_DIR)/route_repair.log -exit flow/route_repair.tcl
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --only parasitics --out build/signoff/pre_hold
+	REPAIR_SPEF_DIR=build/signoff/pre_hold/parasitics FLOW_DIR=$(REPAIR_DIR) \
+	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/hold_repair.log -exit flow/hold_repair.tcl
 
 $(REPAIR_DIR)/results/6_final.gds: $(REPAIR_DIR)/results/6_final.odb
 	$(call stream_gds,$(REPAIR_DIR))

@@ -480,16 +480,13 @@ print_branches $means
 
 # SRAM clock pins after the balance: a pin more than 0.15 ns ahead of the registers' mean gets
 # clkbuf_16 stages ahead of its buffer, since its short branch runs lightly loaded.
-proc word_mean { } {
-  set all_times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    if { [get_full_name [$pin instance]] ne $::divider } {
-      lappend all_times [expr { [lindex [dict values $corners] 0] * 1e9 }]
-    }
+set all_times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  if { [get_full_name [$pin instance]] ne $::divider } {
+    lappend all_times [expr { [lindex [dict values $corners] 0] * 1e9 }]
   }
-  return [expr { [tcl::mathop::+ {*}$all_times] / [llength $all_times] }]
 }
-set word_mean [word_mean]
+set word_mean [expr { [tcl::mathop::+ {*}$all_times] / [llength $all_times] }]
 foreach iterm $sram_pins {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set times [dict get [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise] clk]
@@ -504,42 +501,6 @@ foreach iterm $sram_pins {
     incr index
   }
   puts [format "CLOCK %s %.3f ns from the register mean, %d stages added" $name $offset $stages]
-}
-detailed_placement
-estimate_parasitics -placement
-
-# LATE CLUSTERS
-# A cluster far out on a leaf runs late, and one of the ungated registers' clusters took the seq_in
-# port registers 0.535 ns past the word clock mean at sign-off, against 0.5 ns for port registers.
-# A cluster more than 0.3 ns after the mean takes its clock one level up, from the net that feeds
-# its leaf buffer, which is about one clkbuf_16 stage earlier.
-set word_mean [word_mean]
-foreach inst [$block getInsts] {
-  if { ![string match clkbuf_cluster_* [$inst getName]] } {
-    continue
-  }
-  set output [[$inst findITerm X] getNet]
-  set times {}
-  foreach iterm [$output getITerms] {
-    if { [$iterm isInputSignal] } {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
-      lappend times [expr { [lindex [dict values $arrival] 0] * 1e9 }]
-    }
-  }
-  set late [expr { [tcl::mathop::+ {*}$times] / [llength $times] - $word_mean }]
-  if { $late < 0.3 } {
-    continue
-  }
-  set feed [[$inst findITerm A] getNet]
-  set leaf_buffer [[$feed getFirstOutput] getInst]
-  if { ![string match *clkbuf* [[$leaf_buffer getMaster] getName]] } {
-    continue
-  }
-  set upper [[$leaf_buffer findITerm A] getNet]
-  [$inst findITerm A] disconnect
-  [$inst findITerm A] connect $upper
-  puts [format "CLOCK %s %.3f ns after the mean, fed from %s" [$inst getName] $late [$upper getName]]
 }
 detailed_placement
 

@@ -9,8 +9,7 @@ set_dont_use {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}
 set ::clock_tree_built 1
 read_timing_setup shift
 estimate_parasitics -placement
-# A margin of 0.05 ns left a table_data path into an SRAM data pin 2.6 ps short at sign-off.
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

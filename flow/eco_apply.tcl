@@ -14,9 +14,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $flow_dir/reports
 
-# The change's own settings: clock_siblings, pairs of a new register pattern and an existing
-# register whose clock leaf it joins
+# The change's own settings: clock_siblings (pairs of a new register pattern and an existing
+# register whose clock leaf it joins), patch_sinks, and the hand edits ahead of the netlist patch
 source $::env(ECO_SETUP)
+set eco_prefix [file rootname [file tail $::env(ECO_SETUP)]]
 
 # SNAPSHOT
 proc net_pins { net } {
@@ -51,10 +52,11 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental
 
 # NETLIST PATCH
-# Written by scripts/eco_netlist.py from the patched RTL's synthesis: new cells unplaced and changed
-# register inputs rewired. Its sweep section is left out: the cells that the rewiring leaves without
-# loads stay where they are, so that no start cell moves or goes ([frozen] placement), and the
-# patch report lists them.
+# The hand edits first, then the patch that scripts/eco_netlist.py wrote from the patched RTL's
+# synthesis and the hand-edited netlist: new cells unplaced and changed register inputs rewired.
+# Its sweep section is left out: the cells that the rewiring leaves without loads stay where they
+# are, so that no start cell moves or goes ([frozen] placement), and the patch report lists them.
+eco_hand_edits $block
 set patch_file [open $::env(ECO_PATCH)]
 set patch [read $patch_file]
 close $patch_file
@@ -256,27 +258,116 @@ foreach chain $order {
 }
 close $chain_file
 
-# LEGALIZE NEW CELLS
-# Start cells are locked, so only the new ones move.
-set locked {}
-foreach inst [$block getInsts] {
-  if { [dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# NEAREST COPY OF A BUFFERED NET
+# The netlist patch reads a signal at the root of its buffer tree (the word reset at its
+# synchronizer, for one), so 40 new loads far across the die slowed all of that tree's loads by
+# 2.4 ns. A new cell's input moves to the net of the same buffer tree whose driver stands nearest.
+proc tree_nets { net } {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]] } {
+      set output [[$inst findITerm X] getNet]
+      if { $output ne "NULL" && [$output getSigType] ni {POWER GROUND CLOCK} } {
+        lappend nets {*}[tree_nets $output]
+      }
+    }
+  }
+  return $nets
+}
+set moved_inputs 0
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+         || ![dict exists $before [$net getName]] || [[$iterm getMTerm] getName] in {CLK SCD SCE} } {
+      continue
+    }
+    set best $net
+    set driver [$net getFirstOutput]
+    set best_distance 1e18
+    if { $driver ne "NULL" } {
+      lassign [[$driver getInst] getLocation] dx dy
+      set best_distance [expr { abs($dx - $x) + abs($dy - $y) }]
+    }
+    foreach copy [lrange [tree_nets $net] 1 end] {
+      lassign [[[$copy getFirstOutput] getInst] getLocation] dx dy
+      set distance [expr { abs($dx - $x) + abs($dy - $y) }]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best $copy
+      }
+    }
+    if { $best ne $net } {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_inputs
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+puts "ECO $moved_inputs new inputs moved to a nearer copy of their net"
+
+# NEW CELLS SIZED
+# The copied gates keep the sizes that synthesis gave them for its own placement. On placement
+# estimates, a new gate that drives a net over the slew or capacitance limit takes its _4 variant,
+# and a changed net that still is gets a buf_8 halfway to each load over the limit, put in by
+# odb because the resizer's insert_buffer stops here (EST-0104). Start cells keep their sizes.
+estimate_parasitics -placement
+proc violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  return [lsort -unique [lmap {- name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $text] {
+    set name
+  }]]
 }
-# The legalizer keeps the conb_1 padding for the cells it moves, but can set one beside a locked
-# conb_1, which then fails the padding check (DPL-0033). The check runs without the padding, and
-# npc.2 beside the tie cells is left to the DRC deck.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
+set resized 0
+foreach name [violators] {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    continue
+  }
+  set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+  if { $driver eq "NULL" || [dict exists $start_cells [[$driver getInst] getName]] } {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  set stronger [regsub {_\d+$} $master _4]
+  if { $stronger ne $master && [[ord::get_db] findMaster $stronger] ne "NULL" } {
+    replace_cell [[$driver getInst] getName] $stronger
+    incr resized
+  }
+}
+set split 0
+foreach name [violators] {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" || [get_property $pin direction] ne "input" } {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  set driver [$db_net getFirstOutput]
+  if { $driver eq "NULL" || [$db_net getSigType] eq "CLOCK" || ([dict exists $before [$db_net getName]]
+       && [dict get $before [$db_net getName]] eq [net_pins $db_net]) } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x0 y0
+  set load [sta::sta_to_db_pin $pin]
+  lassign [[$load getInst] getLocation] x1 y1
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] ${eco_prefix}_split_$split]
+  set split_net [odb::dbNet_create $block ${eco_prefix}_split_net_$split]
+  $load disconnect
+  $load connect $split_net
+  [$buffer findITerm A] connect $db_net
+  [$buffer findITerm X] connect $split_net
+  $buffer setLocation [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]
+  $buffer setPlacementStatus PLACED
+  incr split
+}
+puts "ECO $resized new gates upsized, $split long wires split"
 
 # TIMING ON SIGN-OFF'S PARASITICS
-estimate_parasitics -placement
 sta::set_path_divider |
 read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
 sta::set_path_divider /
@@ -296,11 +387,35 @@ foreach net $changed_nets {
 puts "ECO timing after the patch"
 report_worst_slack -max
 report_worst_slack -min
-report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst $new_cells { $inst getName }]]] \
-  -format end -group_path_count 10
 puts "ECO slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count] violations"
 
+# LEGALIZE NEW CELLS
+# Start cells are locked, so only the new ones move.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# The legalizer keeps the conb_1 padding for the cells it moves, but can set one beside a locked
+# conb_1, which then fails the padding check (DPL-0033). The check runs without the padding, and
+# npc.2 beside the tie cells is left to the DRC deck.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+
 # WIRES TO REDO
+set changed_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && (![dict exists $before [$net getName]]
+       || [dict get $before [$net getName]] ne [net_pins $net]) } {
+    lappend changed_nets $net
+  }
+}
 foreach net $changed_nets {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]

@@ -1,0 +1,65 @@
+==========================
+Waiuku-JIG ECO procedure
+==========================
+
+ECO A (dither) and ECO B (rounding of the biquad output) are specified in the block specification, section "Engineering change orders".
+Both are made on the routed base database after RTL freeze, and the frozen RTL, flow scripts and base database stay as they are.
+ECO A patches the repaired base, and ECO B patches the result of ECO A.
+
+Sources
+=======
+
+Each change is a set of patches in ``eco/``, applied in order to a copy of the project by ``make eco-src-a`` and ``make eco-src-ab``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Contents
+   * - ``eco_a_rtl.patch``
+     - ``DITHER`` in ``CTRL`` bit 2, the noise state bit ``w[0]`` out of ``jig_noise``, the dither term at E5
+   * - ``eco_a_bench.patch``
+     - the model's dither term, its self-checks, the ``dither`` case and the ``+test=dither`` run
+   * - ``eco_b_rtl.patch``
+     - the ``round_up`` register of each biquad and its term at E5
+   * - ``eco_b_bench.patch``
+     - round half to even in the model, its self-checks and the ``rounding`` case
+
+The copies live in ``build/eco_a/src`` and ``build/eco_ab/src``, each with its own ``build`` folder, and regenerate their test vectors from their own model.
+Their testbench runs in CI (``make eco-bench``).
+
+Netlist patch
+=============
+
+No tool computes a gate-level patch, so the flow does it in three steps:
+
+* The patched copy is synthesized by the same flow (``make -C build/eco_a/src synth``).
+* ``flow/eco_hand.tcl`` applies the change's hand edits to the start database and writes its netlist.
+  The hand edits are in ``eco/eco_a.tcl`` and ``eco/eco_b.tcl``.
+  They create the new registers under the names that synthesis gives them.
+  For ECO A they also OR the ``DITHER`` read-back into ``read_data[2]`` ahead of the AXI4-Lite slave (11 cells), because the resynthesized read mux of bit 2, copied whole, came back as 15 gates in series and missed the AXI read budget by 1.7 ns.
+  For ECO B they put an incrementer on the biquad output bits ahead of the E5 adder.
+* ``scripts/eco_netlist.py`` compares that netlist with the resynthesized one.
+  It simulates both with the same random values on registers and inputs matched by name, proves net equalities with a SAT solver, and for each register named in the change's ``patch_sinks`` copies only the gates whose function no base net already has.
+  Its own check simulates the patched netlist against the new one on fresh patterns.
+
+Registers outside ``patch_sinks`` keep their logic.
+The two syntheses merge the always-equal sign bits of the E5 sum (``sum_e5[17]`` and ``sum_e5[16]``) differently, so the modulator's code registers differ by name but not in function, and the noise sums are left unproven by the script's solver budget.
+The sign-off equivalence check proves every register of the final netlist against the resynthesized netlist.
+
+We added the incrementer for ECO B by hand because the resynthesized E5 adder would be copied whole (about 100 cells a channel) once a fourth term enters it.
+The incremented output stays within 16 bits, because ``round_up`` is 0 when the output is 32767.
+The same trick does not serve ECO A, because ``out + d`` reaches 32768.
+
+Database
+========
+
+``flow/eco_apply.tcl`` loads the start database with sign-off's parasitics of it at the slow corner, and then:
+
+* applies the hand edits and the netlist patch, and leaves the cells that lose their loads in place, so that no start cell moves or goes
+* makes each new register a scan flop, hangs its clock on the leaf of a named sibling register (``clock_siblings``) and puts it in the scan chain ahead of the nearest chain flop
+* places new cells at the centre of their pins, moves each new input to the copy of its net in the same buffer tree whose driver stands nearest (the patch reads the word reset at its synchronizer, and 40 new loads there cost every reset path 2.4 ns), upsizes new gates that drive a net over a limit, splits changed nets that stay over it with a buf_8, and legalizes new cells with every start cell locked
+* routes the changed nets incrementally, repairs antennas and fills
+
+The sign-off configurations ``signoff/jig_eco_a.toml`` and ``signoff/jig_eco_ab.toml`` take the base configuration and its limits, and add a ``[frozen]`` table against the start database (ports, pins, pin order, outline, clock tree and placement, with the new registers excepted) and goals of at most 300 added cells and no moved start cell.
+They run inside the patched copies.
