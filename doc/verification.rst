@@ -210,7 +210,7 @@ Insertion delay is printed as minimum, mean and maximum for each clock.
 The divider register drives the ``cfg_clk`` mux and hangs on the port buffer, so it is reported apart and left out of the skew.
 ``make clock-check-bad`` swaps the clock buffer that drives the most clock pins for the weakest cell of its kind, in a copy under ``build/post/``, and must fail.
 
-A known weakness: when sign-off's SPEF names a clock net with a '/' in it, the session warns that the net is not found (STA-1650) and times that net from estimates, and the check does not yet fail on the warning.
+The check reads sign-off's SPEF with the divider that the file declares, and fails on any message of the SPEF reader and on any clock net without parasitics from it; ``make clock-check-spef-bad`` feeds a copy with one clock net renamed and another one's parasitics removed, and must fail.
 
 ECO reserves and room
 ---------------------
@@ -234,3 +234,15 @@ Hand-off views
 * ``jig_top_slow.spef`` and ``jig_top_fast.spef``, from OpenRCX with the kit's max and min calibre rules;
 * ``jig_top_slow.lib`` and ``jig_top_fast.lib``, from ``write_timing_model``, one corner a session, from the functional SDC without the port driver cells;
 * ``jig_func.sdc``, ``jig_shift.sdc`` and ``jig_common.sdc``, which source ``/opt/signoff/sdc.tcl``.
+
+ECO testbenches
+---------------
+
+Each ECO copy runs the testbench of its own patch (``make eco-bench``, in CI), with the vectors that its own model generates.
+The sign-off command takes at most twelve runs, so the ECO copies merge ``saturate`` and ``fold_edges`` into one run to make room for ``dither``, and ECO B runs ``rounding`` inside the ``biquad_resonant`` run.
+
+* ``dither``: ``DITHER`` set on one channel and clear on the other, toggled mid-stream, with and without ``NOISE_EN``, and with all tones off so that the sum is the dither bit alone; ``CTRL`` bit 2 is written and read back on both channels.
+* ``rounding``: the state held at the top and bottom of its range with fractions of 511, 512, 513 and 700, saturation on both sides, and about 370 ties of each parity.
+
+The model's self-checks were seen to fail on four wrong dither versions and seven wrong rounding versions, and the ECO A bench fails on the base RTL (``CTRL`` reads 0 where 4 is written).
+The ECO copies' coverage and mutants run only in their whole sign-off runs.

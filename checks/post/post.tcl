@@ -15,7 +15,10 @@ if { $::env(POST_TREE_BUILT) } {
 }
 read_sdc constraints/jig_func.sdc
 if { $spef ne "" } {
+  # the SPEF's own divider, since flat names hold slashes
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef $spef
+  sta::set_path_divider /
   puts "POST parasitics spef $spef"
 } else {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl

@@ -63,7 +63,7 @@ def main():
     if not database.is_file():
         fail(f"missing {database}")
     tree = not args.pre_tree
-    spef, note = corner_spef(database, "slow") if tree else (None, "placement estimate, ideal clocks")
+    spef, note = corner_spef(database, "slow", None) if tree else (None, "placement estimate, ideal clocks")
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     log = out / "post.log"
