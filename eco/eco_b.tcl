@@ -45,7 +45,7 @@ proc eco_hand_edits { block } {
       [$sum findITerm X] connect $rounded
       if { $bit < 15 } {
         set next [odb::dbNet_create $block "u_channel$channel/round_carry_[expr { $bit + 1 }]"]
-        set gate [odb::dbInst_create $block $and "u_channel$channel/round_carry_$bit"]
+        set gate [odb::dbInst_create $block $and "u_channel$channel/round_and_$bit"]
         [$gate findITerm A] connect $output
         [$gate findITerm B] connect $carry
         [$gate findITerm X] connect $next

@@ -251,7 +251,7 @@ foreach inst $new_registers {
 set chain_file [open $flow_dir/scan_chains.txt w]
 foreach chain $order {
   lassign [dict get $chains $chain] header members
-  puts $chain_file $header
+  puts $chain_file [join $header " "]
   foreach member $members {
     puts $chain_file "  $member"
   }

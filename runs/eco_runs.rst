@@ -72,3 +72,25 @@ ECO A attempts
      - dropped, worse than 1.5 ns
 
 The slew misses are on the new gates between the DITHER registers in the west band and the E5 adders near the centre: placed at the centre of their pins, they drive wires of several hundred micrometres, which placement estimates read at under half their routed load.
+
+Results
+=======
+
+``signoff run signoff/jig_eco_a.toml`` inside ``build/eco_a/src`` on the kept ECO A database (sizing to the 1.5 ns limit):
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    FAIL  electrical   11 of 19 items passed
+            fail slew/func/ss_100C_1v60: 32 pins over; worst eco_a_92/B 2.568 ns (at most 1.5)
+            fail capacitance/func/ss_100C_1v60: 10 pins over; worst eco_a_93/Y 164.2 fF (at most 91.56)
+    SIGNOFF FAIL jig_eco_a (not signed off): 28 passed; failed: electrical
+
+Figures: 205 cells added, none removed, resized or moved, 579 nets rerouted, setup +0.134 ns, hold +0.043 ns, 0 DRC, LVS clean.
+The electrical misses stand in ``signoff/pending``.
+The scan shift simulation of the final netlist passes (chains 2 and 5 hold one new flop each, 217 flops).
+
+ECO B was applied to that database.
+Its hand edits first named each incrementer AND gate like the carry net it drives (``round_carry_N``), which Verilog readers reject; the gates were renamed ``round_and_N`` in the routed database (names only, no geometry), and ``eco/eco_b.tcl`` now uses those names.

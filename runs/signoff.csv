@@ -14,3 +14,18 @@ jig,setup_slack_ns,0.13742
 jig,synth_cells,47764
 jig,timed_endpoints,9524
 jig,wire_length_um,1.65371e+06
+jig_eco_a,bench_codes_per_clock,4
+jig_eco_a,bench_restart_latency_cycles,9
+jig_eco_a,cell_area_um2,309243
+jig_eco_a,core_area_um2,3.00672e+06
+jig_eco_a,die_area_um2,3.05474e+06
+jig_eco_a,excepted_endpoints,24
+jig_eco_a,exceptions,6
+jig_eco_a,hold_slack_ns,0.043416
+jig_eco_a,max_delays_ns,6
+jig_eco_a,period_ns,12.121
+jig_eco_a,power_mw,59.0977
+jig_eco_a,setup_slack_ns,0.133535
+jig_eco_a,synth_cells,47666
+jig_eco_a,timed_endpoints,9534
+jig_eco_a,wire_length_um,1.68685e+06

@@ -208,6 +208,42 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 0 router markers, 0 DRC (KLayout deck), LVS clean, 0 antenna; ``SIGNOFF OPEN``, only clocks open
      - 314,510 um2 of cells, 51.1% utilization, die 3.055 mm2
      - Post-route repair ECO
+   * - base3: frozen RTL, divider mux, tone clusters
+     - routed; sign-off timing before the repair
+     - -1.040 at ss in sign-off (before repair)
+     - 
+     - -0.018 (shift, ff)
+     - 0
+     - not run
+     - 
+     - Divider clock mux and leaf clusters
+   * - base4: ungated clusters too; repair with late clusters and shift hold
+     - routed, repaired, GDS; whole sign-off run
+     - +0.137 at ss in sign-off
+     - 0
+     - +0.045 (sign-off, every mode and corner)
+     - 0
+     - 0 DRC, LVS clean, 0 antenna; ``SIGNOFF PASS``
+     - 307,909 um2 of cells, 50.9% utilization, die 3.055 mm2
+     - base4
+   * - base5: shift hold margin 0.1 ns at the tree stage
+     - routed, repaired; whole sign-off run
+     - -0.453 at ss in sign-off
+     - -1.05
+     - -0.214 (shift, ss)
+     - 0
+     - LVS clean
+     - 
+     - base4 (dropped)
+   * - eco_a: ECO A on base4
+     - patched, routed, GDS; whole sign-off run
+     - +0.134 at ss in sign-off
+     - 0
+     - +0.043
+     - 0
+     - 0 DRC, LVS clean; 205 cells added, none moved; electrical open
+     - 309,240 um2 of cells
+     - ECO A and ECO B databases
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 
