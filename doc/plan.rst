@@ -291,9 +291,10 @@ ECO B: rounding of the biquad output
   The state keeps truncation.
 * The output register keeps the truncated and saturated value.
   A one-bit register ``round_up``, cleared with it, takes 1 when the accumulator ``a = p - A1 s`` lies in the state's range, ``floor(a / 2^10)`` is not 32767, and ``a[9:0]`` is above 512, or equal to 512 with ``a[10]`` set.
-* At E5 the sum adds ``round_up``: ``x = out + round_up + tones + (DITHER ? d : 0)``.
+* At E5 the sum adds ``round_up``: ``x = (out + round_up) + tones + (DITHER ? d : 0)``, where ``out + round_up`` is formed in 16 bits.
 
 Rounding first and saturating after gives the same result, because ``round_up`` is 0 where the rounded value would leave the range.
+For the same reason the 16-bit sum never wraps; it is written that way so that the incrementer that carries ``round_up`` on the routed base is equivalent register by register, from any start state.
 
 Floorplan
 =========

@@ -48,15 +48,16 @@
  endmodule
 --- a/rtl/jig_channel.sv
 +++ b/rtl/jig_channel.sv
-@@ -41,6 +41,7 @@
+@@ -41,6 +41,8 @@
    logic [31:0]       sine_word [NTONES];
    logic [15:0]       product_e4 [NTONES];
    logic [15:0]       filter_out;
 +  logic              round_up;
++  logic [15:0]       filter_rounded;
    logic [15:0]       scaled_u;
    logic              dither_bit;
    logic [17:0]       sum_next;
-@@ -171,14 +172,15 @@
+@@ -171,14 +173,18 @@
      .coef_a1    (coef_a1),
      .coef_a2    (coef_a2),
      .scaled_u   (scaled_u),
@@ -68,9 +69,12 @@
    // E5 SUM
    // The dither bit is added after the tones, where synthesis takes it as the carry-in of the last
    // adder. Added ahead of them it costs a second adder.
++  // The rounded output is formed in 16 bits. It never wraps, because round_up is 0 at 32767.
++  assign filter_rounded = filter_out + {15'd0, round_up};
++
    always_comb begin
 -    sum_next = {{2{filter_out[15]}}, filter_out};
-+    sum_next = {{2{filter_out[15]}}, filter_out} + {17'd0, round_up};
++    sum_next = {{2{filter_rounded[15]}}, filter_rounded};
      for (int t = 0; t < NTONES; t++) begin
        sum_next = sum_next + {{2{product_e4[t][15]}}, product_e4[t]};
      end

@@ -94,3 +94,8 @@ The scan shift simulation of the final netlist passes (chains 2 and 5 hold one n
 
 ECO B was applied to that database.
 Its hand edits first named each incrementer AND gate like the carry net it drives (``round_carry_N``), which Verilog readers reject; the gates were renamed ``round_and_N`` in the routed database (names only, no geometry), and ``eco/eco_b.tcl`` now uses those names.
+
+The first whole sign-off run of ECO B failed equivalence and the RTL check on ``sum_e5[16]`` and, through it, the modulator codes of both channels.
+The equivalence check compares next states from any register state, and in the unreachable state of an output of 32767 with ``round_up`` set the hand incrementer wraps in 16 bits, where the patched RTL summed in 18.
+The ECO B patch now forms ``out + round_up`` in 16 bits, as the specification now states; the two agree in every reachable state, because ``round_up`` is 0 at 32767.
+That run also missed setup by 1.223 ns on four endpoints through the ripple incrementer (``signoff/pending``).
