@@ -99,3 +99,18 @@ The first whole sign-off run of ECO B failed equivalence and the RTL check on ``
 The equivalence check compares next states from any register state, and in the unreachable state of an output of 32767 with ``round_up`` set the hand incrementer wraps in 16 bits, where the patched RTL summed in 18.
 The ECO B patch now forms ``out + round_up`` in 16 bits, as the specification now states; the two agree in every reachable state, because ``round_up`` is 0 at 32767.
 That run also missed setup by 1.223 ns on four endpoints through the ripple incrementer (``signoff/pending``).
+
+After that change, ``signoff run signoff/jig_eco_ab.toml`` inside ``build/eco_ab/src``:
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    OPEN  electrical   11 of 19 items passed
+    OPEN  slack        41 of 42 items passed
+    SIGNOFF OPEN jig_eco_ab (not signed off): 27 passed; open: slack, electrical
+
+Figures: 251 cells added (187 from the patch, 64 by hand), none removed, resized or moved, 601 nets rerouted, setup -1.223 ns on 4 endpoints, hold +0.043 ns, 0 DRC, LVS clean.
+The ECO A run with its pending rows ended ``SIGNOFF OPEN jig_eco_a``, 29 passed, open: electrical.
+The scan shift simulation of ECO B's final netlist passes.

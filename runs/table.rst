@@ -244,6 +244,15 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 0 DRC, LVS clean; 205 cells added, none moved; electrical open
      - 309,240 um2 of cells
      - ECO A and ECO B databases
+   * - eco_ab: ECO B on eco_a
+     - patched, routed, GDS; whole sign-off run
+     - -1.223 at ss in sign-off (4 endpoints)
+     - -2.04
+     - +0.043
+     - 0
+     - 0 DRC, LVS clean; 251 cells added, none moved; ``SIGNOFF OPEN``
+     - 310,660 um2 of cells
+     - ECO A and ECO B databases
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 
