@@ -72,3 +72,9 @@ min = 4.0
 [[goal]]
 figure = "bench_restart_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: die 2,210.76 x 1,381.76 um (1.6:1, 48% starting utilization).
+[[goal]]
+figure = "die_area_um2"
+min = 3054739
+max = 3054740
