@@ -5,7 +5,9 @@ Waiuku-JIG floorplan
 The block is a 1.6:1 rectangle with the two channels stacked north and south of a centre band.
 Each channel's three SRAMs stand in one row, sine table first at the west end, then the low and high byte linearizers.
 The configuration logic and every west pin sit in a band at the west end, and the ``dl_`` outputs leave through a narrow band at the east end.
-The outline figures below are from the synthesis with ``NTONES`` = 1 that route2 was built from, and are recomputed by ``flow/floorplan.tcl`` on every run, so they will move a little until the RTL is frozen. The band and macro coordinates further down were taken at ``NTONES`` = 2 and scale with the outline.
+The outline was fixed by the synthesis of the frozen RTL (commit 54e1646, ``NTONES`` = 1).
+``flow/floorplan.tcl`` still computes it on every run, and a run that gives another die fails sign-off's die area goal.
+Band, macro, pin and grid coordinates below are those of base4, the repaired base database that the ECOs start from.
 
 Outline
 =======
@@ -19,56 +21,60 @@ The die adds two rows (5.44 um) at the top and bottom and 1.6 times that at the 
    * - Item
      - Value
    * - Synthesized standard cells
-     - 47,763 cells, 249,388 um2
+     - 47,764 cells, 249,399 um2
    * - Macros
      - 2 x 32x256 (190,713 um2 each), 4 x 8x1024 (203,273 um2 each), 1,194,518 um2 in all
    * - Core target, (cells + macros) / 0.48
-     - 3,008,138 um2
+     - 3,008,160 um2
    * - Core
-     - 2,193.28 x 1,370.88 um (3.007 mm2, rows rounded to 2.72 um), 48.0% starting utilization
+     - 2,193.28 x 1,370.88 um (3.0067 mm2, rows rounded to 2.72 um), 48.0% starting utilization
    * - Die
-     - 2,210.76 x 1,381.76 um (3.055 mm2), 1.600:1
+     - 2,210.76 x 1,381.76 um (3.0547 mm2), 1.600:1
 
 The macros take 40% of the core and their 20 um halos another 7%, so the synthesized cells fill about a sixth of what is left.
 Taps add 21,110 cells (26,413 um2).
+In base4 the 53,404 placed cells (307,909 um2), the taps and the macros fill 50.8% of the core (sign-off).
 
 Bands
 =====
 
-The free width beside a row of macros (855 um) is shared in the ratio 300 : 480 : 75 : 95 among the west band, the middle column, the channel between the linearizers and the east band.
-The free height beside the two rows (511 um) is shared 138.5 : 296 : 138.5 among the south band, the centre band and the north band.
-At an outline of 2,340 um these shares give bands of 300, 480, 75 and 95 um and of 138.5, 296 and 138.5 um.
+The free width beside a row of macros is shared in the ratio 300 : 480 : 75 : 95 among the west band, the middle column, the channel between the linearizers and the east band.
+The free height beside the two rows is shared 138.5 : 296 : 138.5 among the south band, the centre band and the north band.
+In the frozen outline the free width is 802.9 um, which gives 253.6, 405.7, 63.4 and 80.3 um, and the free height is 478.0 um, which gives 115.5, 246.9 and 115.5 um.
+The macro edges then move by the met4 track offset and the snap of their top edges (see Macros), so the bands of base4 differ from these by up to 3.5 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Band
-     - Extent (die coordinates, um)
+     - Extent in base4 (die coordinates, um)
      - Contents after placement
    * - West band
-     - x 8.7 to 278.4
-     - AXI4-Lite slave, configuration registers, most of both noise generators, tone 0 phase and address logic at the sine tables' west pins, clock divider, test clock mux, reset synchronizers, sequencer inputs
+     - x 8.74 to 261.87
+     - AXI4-Lite slave, part of the configuration registers, most of both noise generators, tone 0 phase and fold logic with its E2 sine and slope registers, input buffers, reset synchronizers, sequencer inputs, the clock port buffer, the divider's clock mux and the forwarding buffer
    * - Centre band
-     - y 573.5 to 837.7
-     - configuration registers and the rest of the noise generators in its west half, both biquads and the E5 sums in its east half up to x = 1,100, the code 0 output registers at the linearizer read pins
+     - y 566.60 to 817.04 (817.70 under the channel 0 sine table)
+     - most of the configuration registers, the rest of the noise generators, the divider and the test clock mux between the sine tables, then the rest of the configuration registers and about half of each biquad up to x = 1,415, and the code 0 output registers at the linearizer read pins
    * - Middle column
-     - x 758.2 to 1,190.2, in each macro row's height
-     - tone 0 interpolation and amplitude beside the sine table's south pins, the modulator and channel control at the low byte linearizer's west (port 0) pins
+     - x 741.65 to 1,146.95, in each macro row's height
+     - the other half of each biquad, tone 0 interpolation and amplitude, the modulator and channel control with the E5 sum at the low byte linearizer's west (port 0) pins
    * - Channel between the linearizers
-     - x 1,645.5 to 1,712.8 (67 um, 27 um of rows between the halos)
+     - x 1,602.25 to 1,664.91 (62.7 um, 22.7 um of rows between the halos)
      - pin drivers only, soft blockages elsewhere
    * - North band
-     - y 1,284.2 to 1,409.0
-     - channel 0 tone 1, at the sine table's port 1 read pins, and channel 0 code 1 output registers
+     - y 1,263.50 to 1,376.32 (from 1,215.20 over the sine table)
+     - channel 0 code 1 output registers
    * - South band
-     - y 5.4 to 127.0
+     - y 5.44 to 120.14 (to 169.10 under the sine table)
      - the same for channel 1
    * - East band
-     - x 2,168.1 to 2,254.5 (66 um of rows outside the halo)
+     - x 2,120.21 to 2,202.02 (61.8 um of rows outside the halo)
      - output buffers and the 66 ``dl_`` pins
 
-Tone 1 stands in the outer band rather than in the column, because the sine table's port 1 read data (``dout1``) leaves from the side away from the centre band.
-The east half of the centre band and the north and south bands over the linearizers hold only the E8 registers and the ``dl_`` buffers.
+The contents were counted from the final base4 database by hierarchy.
+The biquads are the largest units (about 10,000 cells a channel) and straddle the middle column and the centre band, with channel 0 leaning into the centre band (5,659 cells there against 4,722 in the column) and channel 1 into the column (5,464 against 4,360).
+With ``NTONES`` = 1 port 1 of each sine table is unused, so the outer bands over the sine tables hold almost nothing.
+East of about x = 1,420 the centre band, and the north and south bands over the linearizers, hold only the E8 registers, the ``dl_`` buffers and repair buffers.
 That space is the price of the 48% rule with six large macros, and it leaves room for the clock tree, hold buffers and the ECOs.
 
 Global placement is timing and routability driven at a target density of 0.5, and sees the global router's layer adjustments.
@@ -77,7 +83,7 @@ The band between the two sine tables carries all west-to-east traffic on met1 an
 Placement picture
 -----------------
 
-``make place-image`` draws ``build/flow/place.png`` from the placed database, one colour a unit:
+``make place-image`` draws ``place.png`` in the flow folder from the placed database, one colour a unit:
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +95,7 @@ Placement picture
    * - blue
      - AXI4-Lite slave and configuration registers
    * - dark orange, light orange, brown
-     - tone 0, tone 1, tone 2
+     - tone 0, tone 1, tone 2 (tones 1 and 2 only with ``NTONES`` of 2 or 3)
    * - green
      - noise
    * - red
@@ -125,27 +131,27 @@ A macro nearer than 34 um to a core edge (20 um halo plus the 14 um shortest row
    * - ``u_channel0/u_sine_a/u_macro``
      - 32x256
      - R0
-     - (278.43, 838.40), (758.21, 1,235.90)
+     - (261.87, 817.70), (741.65, 1,215.20)
    * - ``u_channel0/u_linearizer/u_low/u_macro``
      - 8x1024
      - R0
-     - (1,190.19, 837.74), (1,645.49, 1,284.20)
+     - (1,146.95, 817.04), (1,602.25, 1,263.50)
    * - ``u_channel0/u_linearizer/u_high/u_macro``
      - 8x1024
      - R0
-     - (1,712.75, 837.74), (2,168.05, 1,284.20)
+     - (1,664.91, 817.04), (2,120.21, 1,263.50)
    * - ``u_channel1/u_sine_a/u_macro``
      - 32x256
      - MX
-     - (278.43, 176.00), (758.21, 573.50)
+     - (261.87, 169.10), (741.65, 566.60)
    * - ``u_channel1/u_linearizer/u_low/u_macro``
      - 8x1024
      - MX
-     - (1,190.19, 127.04), (1,645.49, 573.50)
+     - (1,146.95, 120.14), (1,602.25, 566.60)
    * - ``u_channel1/u_linearizer/u_high/u_macro``
      - 8x1024
      - MX
-     - (1,712.75, 127.04), (2,168.05, 573.50)
+     - (1,664.91, 120.14), (2,120.21, 566.60)
 
 SRAM pins
 ---------
@@ -234,17 +240,19 @@ Keep-outs
 
 * No row lies within 20 um of a macro, so neither cells nor met1 rails enter the halo.
 * Soft placement blockages cover the channel between the linearizers of each row, apart from the stretches 10 um either side of the facing pin fields (the low byte's port 1 address and select pins, the high byte's port 0 control pins), where the pin drivers are placed.
-  There are four such blockages in each row.
+  There are four such blockages in each row, all between x = 1,622.25 and 1,644.91 um.
 * The linearizer output registers (E8) and their zeroing gates are moved against the read data pins that feed them after global placement and legalized there.
   A read data pin drives at most 27.6 fF.
   A fence region around them made the global placer diverge, so they are not fenced.
-* The placer keeps each biquad and each modulator in one cluster around its state registers (the modulators about 60 x 120 um at the low byte linearizer's west pins), so no region is set for them.
-  The local density around the biquads and E5 sums, which must stay below 65% for the ECOs, is not measured yet.
+* The placer keeps each biquad and each modulator in one cluster around its state registers (the modulators about 75 x 145 um at the low byte linearizer's west pins in base4), so no region is set for them.
+* The local density around the biquads and E5 sums must stay below 65% for the ECOs.
+  ``make post-check`` on base4 found at most 49.6% (channel 0) and 55.2% (channel 1) in windows of 100 um.
 
 Pins
 ====
 
-Every pin is on met3, placed by ``flow/pins.tcl`` from name patterns.
+Every signal pin is a 1.0 x 0.3 um shape on met3 at the die edge, placed by ``flow/pins.tcl`` from name patterns.
+The supply pins are the met5 straps (see Power grid).
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +262,7 @@ Every pin is on met3, placed by ``flow/pins.tcl`` from name patterns.
      - Place
    * - ``clk``
      - west
-     - mid-height (707.54 um, the met3 track nearest the die's 707.20 um)
+     - mid-height (690.54 um, the met3 track nearest the core's mid-height of 690.88 um)
    * - ``cfg_clk_o``, ``seq_frame``, ``seq_restart``, ``axi_aw*``, ``axi_w*``, ``axi_b*``
      - west
      - upwards from ``clk`` at a 2.72 um pitch
@@ -263,7 +271,7 @@ Every pin is on met3, placed by ``flow/pins.tcl`` from name patterns.
      - downwards from ``clk`` at a 2.72 um pitch
    * - ``scan_in[i]``, ``scan_out[i]``
      - west
-     - level with chain i's eighth of the core height, moved just outside the AXI4-Lite group where they would land in it
+     - level with chain i's eighth of the core height, moved just outside the AXI4-Lite group where they would land in it (chains 3 and 4)
    * - ``dl_ch0_data[31:16]``, ``dl_ch0_valid``, ``dl_ch0_data[15:0]``
      - east
      - upper half, top down, code 0 bits nearest the centre
@@ -271,17 +279,22 @@ Every pin is on met3, placed by ``flow/pins.tcl`` from name patterns.
      - east
      - lower half, bottom up, code 0 bits nearest the centre
 
+In base4 the west group runs from y = 532.78 um (``axi_rvalid``) to 865.30 um (``axi_bvalid``), and the scan pins from 90.78 to 1,293.02 um.
+The 66 east pins are spaced 20.8 um apart, from 15.30 um (``dl_ch1_data[31]``) to 1,366.46 um (``dl_ch0_data[31]``).
+
 Power grid
 ==========
 
 * met1 rails follow the rows and stop at the halos.
 * met4 straps, 1.6 um wide at a 55.2 um pitch, run north to south and stop at the halos.
-* met5 straps, 1.6 um wide at a 54.4 um pitch, run east to west across the whole core, over the SRAMs too. They carry the supply pins (``VDD``, ``VSS``).
+* met5 straps, 1.6 um wide at a 54.4 um pitch, run east to west across the whole core (x = 8.74 to 2,202.02 um), over the SRAMs too.
+  The 25 ``VDD`` and 25 ``VSS`` straps, alternating 27.2 um apart, are the block's supply pins.
 * Each SRAM's ring (``vccd1``, ``vssd1``) is joined by vias from every met5 strap that crosses its met4 sides.
 * No signal is routed on met5.
 
-The pitches are a first choice.
-The static drop must stay within 3% of the supply on each rail, with each SRAM at 5 mW, and the straps will be set from that analysis once a routed database and the workload's activity exist.
+The static drop must stay within 3% of the supply on each rail, with each SRAM at 5 mW.
+Sign-off's static analysis of base4 on the workload's activity gives 1.18 mV (0.066%) on either rail, so the first-choice pitches are kept.
+``pdngen`` leaves out a met4 to met5 via at five places on the channel 0 linearizers (PDN-0110), and sign-off's grid check still finds every pin and shape connected.
 
 Scan
 ====
@@ -291,19 +304,22 @@ After global placement the flops are cut into eight stripes of equal count from 
 A chain runs east along the upper half of its stripe and back west along the lower half in 20 um columns, so both of its ends are at the west edge.
 Both clocks' registers share chains, because ``test_mode`` puts ``clk`` on the ``cfg_clk`` tree.
 No chain ends on the first stage of a reset synchronizer.
-The chain order is written to ``build/flow/scan_chains.txt`` for the shift simulation.
+The chain order is written to ``scan_chains.txt`` in the flow folder for the shift simulation.
+base4 has 1,728 scan flops in eight chains of 216.
+The ECO stage puts each new register into the chain of the nearest chain flop, so ECO A lengthens chains 2 and 5 to 217, and ECO B chains 0 and 7 as well.
 
 Clock tree
 ==========
 
 ``flow/cts.tcl`` builds the tree with ``clock_tree_synthesis`` from clkbuf_4, clkbuf_8 and clkbuf_16, in leaves of up to 20 flops within 50 um, which holds the leaf pins under the SDC's clock slew limit of 0.5 ns at ss.
-The four clock gates (``sdlclkp``) are sinks with their own subtrees, balanced by level.
+The four clock gates (``sdlclkp``) are sinks with their own subtrees, and the branches are balanced against each other after the build.
 The tree has no non-default rule, since one stops the later timing repair.
 
 The tree is then reworked at its root:
 
 * A clkbuf_16 beside the ``clk`` pin (``clkbuf_port``) drives the tree's root buffer, which the builder places at the centre of the sinks.
-* The divide-by-two register and the test clock mux's ``clk`` input hang on that buffer, and the mux takes the divider's output directly. The divider is an sdfxtp_4 and the mux a mux2_8. The builder's delay buffers ahead of the ``cfg_clk`` tree are removed.
+* The test clock mux's ``clk`` input hangs on that buffer, and the mux takes the divider's output directly. The divider is an sdfxtp_4 and the mux a mux2_8. The builder's delay buffers ahead of the ``cfg_clk`` tree are removed.
+* The divide-by-two register is clocked through its own clock mux beside the port. Its functional input takes the port net ahead of ``clkbuf_port``, and its test input takes the word clock net one level above the leaf nearest the port.
 * ``cfg_clk_o`` is taken from the leaf net of the AXI4-Lite register nearest to the forwarding buffer, so the pin runs with the registers that the AXI4-Lite budgets count against.
 
 In ``shift`` the mux passes ``clk`` from the same point, so the configuration registers are clocked earlier by the divider's clock-to-Q, and ``flow/cts_shift.tcl`` repairs hold again with the shift constraints.
@@ -311,7 +327,7 @@ After the tree the SDC is read again with ``clock_tree_built`` set, so the port 
 The ECO guard band (0.364 ns plus the reserve as setup uncertainty on the E5 sum and biquad output registers) is applied in every repair and left out of the reports.
 
 The figures of the first builds (insertion, skew, the ``cfg_clk`` balance and the SRAM clock pins) are in the run records.
-The SRAM clock pins are still built as a separate macro tree, which put one pin 0.96 ns from the word clock mean and the sine tables' ``clk1`` at 0.75 ns of slew; hanging them on the register tree is the next change.
+The SRAM clock pins hang on the register tree, each behind a clkbuf_8 beside the pin.
 
 Routing
 =======
@@ -320,6 +336,8 @@ Signals are routed on met1 to met4 and clocks on met3 and met4.
 met5 carries only the supply.
 The global router's capacity is reduced by 0.45 on met1, 0.35 on met2 and 0.1 on met3 and met4, which leaves met1 and met2 room for pin access under the rails and beside the SRAM pin fields.
 After global routing the timing is repaired with the routed parasitics, and antennas with ``repair_antennas -ratio_margin 30``.
+The post-route repair (``make repair``) then works on sign-off's own extraction, and base4 is its result.
 
-Decap cells are placed before detailed routing, so that wires keep their spacing to them, and fill cells after it.
-The GDS is streamed with KLayout from the DEF in ``build/flow/results``, next to which the technology file finds its LEFs, with the kit's cell GDS and the SRAM GDS of the PDK.
+Fill cells are placed after detailed routing.
+The block has no decap cells.
+The GDS is streamed with KLayout from the DEF in the ``results`` folder of the flow or of the repair, next to which the technology file finds its LEFs, with the kit's cell GDS and the SRAM GDS of the PDK.

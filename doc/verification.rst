@@ -116,7 +116,7 @@ The bench fixes a few points where a rule had to be applied to a case that the d
 Results
 =======
 
-Results on the RTL with ``NTONES`` = 1, from ``make bench`` and ``make mutants`` (``signoff run --only lock,design,bench`` and ``--only coverage,mutants``).
+Results on the RTL with ``NTONES`` = 1, from ``signoff run signoff/jig.toml -j 4 --only lock,design,bench`` and ``signoff run signoff/jig.toml -j 4 --only coverage,mutants`` (``make bench`` and ``make mutants`` with ``THREADS=4``).
 
 .. list-table::
    :header-rows: 1
@@ -130,14 +130,29 @@ Results on the RTL with ``NTONES`` = 1, from ``make bench`` and ``make mutants``
    * - ``bench_restart_latency_cycles``
      - 9 on every restart at the pins, both channels
    * - Line and branch coverage
-     - 97.6% and 97.0%
-   * - Mutants caught
-     - 29 of 30 over all modules, 19 of 20 in control logic
+     - 97.6% (327 of 335) and 97.0% (131 of 135)
+   * - Mutants caught, all modules
+     - 29 of 30, with 4 more proved equivalent and 1 set aside by rule
+   * - Mutants caught, control logic
+     - 19 of 20, with 1 more proved equivalent and 1 set aside by rule
 
-Two mutants survive, and no test at the ports can catch either:
+Two mutants survive:
 
-* The reset value of ``enable_e3`` in ``jig_tone`` inverted. The product register that reads it is cleared by the same reset and the valid flags are cleared too, so the only effect is the tone gate staying open for one more clock.
-* ``on_w`` stuck at 1 in the channel clock gate's enable. The gate then never closes, which costs power but changes no output, because every register behind it is cleared by the start.
+.. code-block:: text
+
+   survivor 22 (all): rtl/jig_tone.sv:94: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_channel0.g_tone[0].u_tone.enable_e3
+   survivor 105 (control): rtl/jig_channel.sv:75: u_channel1.on_w stuck at 1 in 'rst | on_w', in the logic of u_channel1.u_channel_gate.enable
+
+Both change only when a clock gate opens, and no test at the ports can catch either:
+
+* The reset value of ``enable_e3`` in ``jig_tone`` inverted. The magnitude and sign registers of E3 are cleared by the same reset, so the first product taken after it is 0 either way. The only effect is that the gate of a disabled tone passes two more edges at the first start after the reset.
+* ``on_w`` stuck at 1 in the channel clock gate's enable. The gate then stays open while the channel is off, which costs power but changes no output. The phase, noise and biquad registers are loaded or cleared at the start edge, the residuals are held at 0 while ``v5`` is 0, and the sum and code registers are overwritten before word 0 reaches them.
+
+A check on the gated clocks would have to reach inside the design.
+Sign-off does not accept that in the testbench (its bench check fails on any reference through ``dut`` and on ``bind``), and it simulates the mutants on a flattened copy of the RTL in which the channel's internal names are gone, so both mutants stay listed here.
+A monitor on both channels' gated clocks was run outside sign-off on copies of the RTL with each change made by hand.
+With the channel gate held open, the channel clocks passed 15,000 to 17,500 edges while off in each of the ``onoff``, ``reset_word``, ``tone_switch``, ``reset_both`` and ``workload`` runs, and with ``enable_e3`` reset to 1 the disabled tone of channel 1 passed two more edges in ``tone_switch``.
+Every one of those runs still ended in ``BENCH PASS``.
 
 The wait of a table write for a channel that has not yet stopped cannot be reached by any sequence of AXI4-Lite transfers, because the write that clears ``ON`` must complete first.
 It is kept as a safeguard, and a mutant in it survived in an earlier draw.
