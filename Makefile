@@ -56,6 +56,9 @@ signoff: repair eco-a eco-ab
 	  || failed="$$failed scan-sim"; \
 	$(MAKE) clock-check CLOCK_DB=$(REPAIR_DIR)/results/6_final.odb CLOCK_SPEF_DIR=build/signoff/jig/parasitics \
 	  || failed="$$failed clock-check"; \
+	mkdir -p build/checks; $(MAKE) clock-report CLOCK_REPORT_DB=$(REPAIR_DIR)/results/6_final.odb \
+	  CLOCK_REPORT_SPEF=build/signoff/jig/parasitics/ss_100C_1v60.spef CLOCK_REPORT_LOG=build/checks/clock_tree_base.log \
+	  || failed="$$failed clock-report"; \
 	$(MAKE) post-check POST_DB=$(REPAIR_DIR)/results/6_final.odb || failed="$$failed post-check"; \
 	$(MAKE) views VIEWS_FINAL=$(REPAIR_DIR)/results/6_final || failed="$$failed views"; \
 	(cd build/eco_a/src && $(SIGNOFF) run signoff/jig_eco_a.toml -j $(THREADS) \

@@ -42,7 +42,7 @@ $(STAMP_DIR)/place.sha: $(FLOW_DIR)/3_1_global_place.odb flow/place.tcl flow/rep
   $(STAGE_SETUP) FORCE
 	$(stamp)
 $(STAMP_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/cts_hold.tcl flow/cts_shift.tcl flow/cts_setup.tcl \
-  flow/report_stage.tcl $(STAGE_SETUP) constraints/jig_shift.sdc FORCE
+  flow/report_stage.tcl flow/clock_report.tcl $(STAGE_SETUP) constraints/jig_shift.sdc FORCE
 	$(stamp)
 $(STAMP_DIR)/global_route.sha: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/report_stage.tcl \
   $(STAGE_SETUP) FORCE
@@ -109,6 +109,8 @@ $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	REPORT_STAGE=cts STA_CORNER=fast $(OPENROAD) -no_init -log $(FLOW_DIR)/report_cts_fast.log -exit flow/report_stage.tcl
 	REPORT_STAGE=cts REPORT_MODE=shift STA_CORNER=fast $(OPENROAD) -no_init -log $(FLOW_DIR)/report_cts_shift_fast.log \
 	  -exit flow/report_stage.tcl
+	CLOCK_REPORT_DB=$(FLOW_DIR)/4_cts.odb STA_CORNER=slow $(OPENROAD) -no_init -log $(FLOW_DIR)/clock_tree_cts.log \
+	  -exit flow/clock_report.tcl
 
 # ROUTING
 global-route: $(FLOW_DIR)/5_1_grt.odb
@@ -163,26 +165,38 @@ stream-gds:
 # POST-ROUTE REPAIR
 # The repair reads sign-off's own extraction of the routed database, because the flow's
 # estimates are lighter than the parasitics that sign-off times. The result goes to its own folder.
+# Like the stages, it reruns when the content of its inputs changes, not on their dates.
 REPAIR_DIR := $(FLOW_DIR)/repair
 
 repair: $(REPAIR_DIR)/results/6_final.gds
 
-$(REPAIR_DIR)/results/6_final.odb: $(FLOW_DIR)/results/6_final.gds flow/late_clusters.tcl flow/route_repair.tcl \
-  flow/hold_repair.tcl $(STAGE_SETUP) constraints/jig_shift.sdc
+$(STAMP_DIR)/repair.sha: $(FLOW_DIR)/results/6_final.odb $(FLOW_DIR)/results/6_final.gds flow/route_repair.tcl \
+  flow/hold_repair.tcl $(STAGE_SETUP) constraints/jig_shift.sdc signoff/jig.toml FORCE
+	$(stamp)
+
+$(REPAIR_DIR)/results/6_final.odb: $(STAMP_DIR)/repair.sha
 	rm -rf $(REPAIR_DIR)
 	mkdir -p $(REPAIR_DIR)/results
 	cp $(FLOW_DIR)/results/1_synth.v $(FLOW_DIR)/results/6_final.odb $(FLOW_DIR)/results/6_final.def $(REPAIR_DIR)/results/
 	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(FLOW_DIR) --only parasitics --out build/signoff/pre_repair
-	REPAIR_SPEF_DIR=build/signoff/pre_repair/parasitics REPAIR_LATE_CLUSTERS=$(REPAIR_DIR)/late_clusters.txt \
-	  FLOW_DIR=$(REPAIR_DIR) $(OPENROAD) -no_init -log $(REPAIR_DIR)/late_clusters.log -exit flow/late_clusters.tcl
-	REPAIR_SPEF_DIR=build/signoff/pre_repair/parasitics REPAIR_LATE_CLUSTERS=$(REPAIR_DIR)/late_clusters.txt \
-	  FLOW_DIR=$(REPAIR_DIR) $(OPENROAD) -no_init -log $(REPAIR_DIR)/route_repair.log -exit flow/route_repair.tcl
+	REPAIR_SPEF_DIR=build/signoff/pre_repair/parasitics FLOW_DIR=$(REPAIR_DIR) \
+	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/route_repair.log -exit flow/route_repair.tcl
 	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --only parasitics --out build/signoff/pre_hold
 	REPAIR_SPEF_DIR=build/signoff/pre_hold/parasitics FLOW_DIR=$(REPAIR_DIR) \
 	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/hold_repair.log -exit flow/hold_repair.tcl
 
 $(REPAIR_DIR)/results/6_final.gds: $(REPAIR_DIR)/results/6_final.odb
 	$(call stream_gds,$(REPAIR_DIR))
+
+# Insertion delay and skew of each sub-tree at ss, on CLOCK_REPORT_SPEF or the placement estimate
+CLOCK_REPORT_DB   ?= $(FLOW_DIR)/4_cts.odb
+CLOCK_REPORT_SPEF ?=
+CLOCK_REPORT_LOG  ?= $(FLOW_DIR)/clock_tree.log
+
+.PHONY: clock-report
+clock-report:
+	CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) STA_CORNER=slow \
+	  $(OPENROAD) -no_init -log $(CLOCK_REPORT_LOG) -exit flow/clock_report.tcl
 
 route-image: $(FLOW_DIR)/route.png
 

@@ -2,7 +2,7 @@
 # With both corners loaded, a divided clock mixes their latencies.
 set ::env(STA_CORNER) slow
 source flow/load.tcl
-foreach name {REPAIR_SPEF_DIR REPAIR_LATE_CLUSTERS} {
+foreach name {REPAIR_SPEF_DIR} {
   if { ![info exists ::env($name)] } {
     error "$name is not set"
   }
@@ -89,20 +89,6 @@ proc is_buffer { inst } {
 }
 set edited_nets {}
 set moved {}
-
-# Late clock clusters, as flow/late_clusters.tcl found them on sign-off's parasitics
-set late_file [open $::env(REPAIR_LATE_CLUSTERS)]
-while { [gets $late_file line] >= 0 } {
-  lassign $line name late upper_name
-  set inst [$block findInst $name]
-  set feed [[$inst findITerm A] getNet]
-  set upper [$block findNet $upper_name]
-  [$inst findITerm A] disconnect
-  [$inst findITerm A] connect $upper
-  lappend edited_nets $feed $upper
-  puts [format "REPAIR %s %.3f ns after the word clock mean, fed from %s" $name $late $upper_name]
-}
-close $late_file
 
 # Scan port buffers, the port keeping its net
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
