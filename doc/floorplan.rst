@@ -311,9 +311,16 @@ The ECO stage puts each new register into the chain of the nearest chain flop, s
 Clock tree
 ==========
 
-``flow/cts.tcl`` builds the tree with ``clock_tree_synthesis`` from clkbuf_4, clkbuf_8 and clkbuf_16, in leaves of up to 20 flops within 50 um, which holds the leaf pins under the SDC's clock slew limit of 0.5 ns at ss.
-The four clock gates (``sdlclkp``) are sinks with their own subtrees, and the branches are balanced against each other after the build.
-The tree has no non-default rule, since one stops the later timing repair.
+``flow/cts.tcl`` builds the tree with ``clock_tree_synthesis`` from clkbuf_4, clkbuf_8 and clkbuf_16, in leaves of up to 20 flops within 50 um.
+The builder's tree is kept for the two channel gates (381 registers each) and for ``cfg_clk`` (716).
+It has no non-default rule, since one stops the later timing repair.
+
+The builder clusters sinks only on large nets, so the ungated registers (91, spread over the whole die) and each tone gate's registers (79, over 1 mm) are built again by the script:
+
+* Clusters of at most 8 registers within 40 um, each behind a clkbuf_8 at its centre. The ``seq_in`` port registers form clusters of their own at the west edge.
+* Each SRAM clock pin is a leaf of the ungated tree, behind a clkbuf_8 just outside the macro on the pin's side.
+* Above the leaves, clkbuf_16 levels by recursive halving along the longer side, to groups of about four leaves. Each buffer stands at the centre of its two halves, so every leaf is at the same depth and the wires of one level are alike.
+* Where a buffer stands more than 400 um from its parent, every buffer of that level gets the same number of clkbuf_16 repeaters on the way.
 
 The tree is then reworked at its root:
 
@@ -322,12 +329,14 @@ The tree is then reworked at its root:
 * The divide-by-two register is clocked through its own clock mux beside the port. Its functional input takes the port net ahead of ``clkbuf_port``, and its test input takes the word clock net one level above the leaf nearest the port.
 * ``cfg_clk_o`` is taken from the leaf net of the AXI4-Lite register nearest to the forwarding buffer, so the pin runs with the registers that the AXI4-Lite budgets count against.
 
+A clock net whose slew at a load exceeds 0.33 ns at ss on the placement estimate gets a second driver of the same cell beside the first, which takes the loads on the far side of the net's middle.
+That keeps every sink at its depth and leaves room below the SDC's 0.5 ns for the routed wires.
+The sub-trees are then balanced on their mean arrival at ss in two rounds, with clkbuf_16 stages after an early clock gate or ahead of the ungated tree, and ``cfg_clk`` gets clkbuf_16 stages after its mux until its mean is within 0.15 ns of the word clock's.
+
 In ``shift`` the mux passes ``clk`` from the same point, so the configuration registers are clocked earlier by the divider's clock-to-Q, and ``flow/cts_shift.tcl`` repairs hold again with the shift constraints.
 After the tree the SDC is read again with ``clock_tree_built`` set, so the port budgets count from the registers' mean arrival.
 The ECO guard band (0.364 ns plus the reserve as setup uncertainty on the E5 sum and biquad output registers) is applied in every repair and left out of the reports.
-
-The figures of the first builds (insertion, skew, the ``cfg_clk`` balance and the SRAM clock pins) are in the run records.
-The SRAM clock pins hang on the register tree, each behind a clkbuf_8 beside the pin.
+``flow/clock_report.tcl`` gives the insertion delay and skew of each sub-tree at ss, on the placement estimate after the tree stage (``clock_tree_cts.log`` in the flow folder) and on sign-off's parasitics in ``make signoff``.
 
 Routing
 =======

@@ -2,7 +2,7 @@
 Report excerpts
 ================
 
-Short excerpts of the reports of runs route2 (the flow at f1c4a25 and its whole sign-off run) and route2eco (route2 after the post-route repair stage), cut from the tool logs without edits.
+Short excerpts of the reports of runs route2 (the flow at f1c4a25 and its whole sign-off run) and route2eco (route2 after the post-route repair stage), cut from the tool logs. The only edit is the build machine's folder, cut from the paths so that they start at ``build/``.
 
 .. list-table::
    :header-rows: 1
