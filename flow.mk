@@ -165,12 +165,13 @@ stream-gds:
 # POST-ROUTE REPAIR
 # The repair reads sign-off's own extraction of the routed database, because the flow's
 # estimates are lighter than the parasitics that sign-off times. The result goes to its own folder.
-# Like the stages, it reruns when the content of its inputs changes, not on their dates.
+# Like the stages, it reruns when the content of its inputs changes, not on their dates. Clock nets
+# that the router took round the SRAM pin fields get a second driver first, in a session of their own.
 REPAIR_DIR := $(FLOW_DIR)/repair
 
 repair: $(REPAIR_DIR)/results/6_final.gds
 
-$(STAMP_DIR)/repair.sha: $(FLOW_DIR)/results/6_final.odb $(FLOW_DIR)/results/6_final.gds flow/route_repair.tcl \
+$(STAMP_DIR)/repair.sha: $(FLOW_DIR)/results/6_final.odb $(FLOW_DIR)/results/6_final.gds flow/clock_split.tcl flow/route_repair.tcl \
   flow/hold_repair.tcl $(STAGE_SETUP) constraints/jig_shift.sdc signoff/jig.toml FORCE
 	$(stamp)
 
@@ -178,7 +179,10 @@ $(REPAIR_DIR)/results/6_final.odb: $(STAMP_DIR)/repair.sha
 	rm -rf $(REPAIR_DIR)
 	mkdir -p $(REPAIR_DIR)/results
 	cp $(FLOW_DIR)/results/1_synth.v $(FLOW_DIR)/results/6_final.odb $(FLOW_DIR)/results/6_final.def $(REPAIR_DIR)/results/
-	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(FLOW_DIR) --only parasitics --out build/signoff/pre_repair
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(FLOW_DIR) --only parasitics --out build/signoff/pre_split
+	REPAIR_SPEF_DIR=build/signoff/pre_split/parasitics FLOW_DIR=$(REPAIR_DIR) \
+	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/clock_split.log -exit flow/clock_split.tcl
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --only parasitics --out build/signoff/pre_repair
 	REPAIR_SPEF_DIR=build/signoff/pre_repair/parasitics FLOW_DIR=$(REPAIR_DIR) \
 	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/route_repair.log -exit flow/route_repair.tcl
 	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --only parasitics --out build/signoff/pre_hold
