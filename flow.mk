@@ -186,7 +186,10 @@ $(REPAIR_DIR)/results/6_final.odb: $(STAMP_DIR)/repair.sha
 	REPAIR_SPEF_DIR=build/signoff/pre_repair/parasitics FLOW_DIR=$(REPAIR_DIR) \
 	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/route_repair.log -exit flow/route_repair.tcl
 	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --only parasitics --out build/signoff/pre_hold
-	REPAIR_SPEF_DIR=build/signoff/pre_hold/parasitics FLOW_DIR=$(REPAIR_DIR) \
+	REPAIR_SPEF_DIR=build/signoff/pre_hold/parasitics REPAIR_MODE=func FLOW_DIR=$(REPAIR_DIR) \
+	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/hold_repair_func.log -exit flow/hold_repair.tcl
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --only parasitics --out build/signoff/pre_hold_shift
+	REPAIR_SPEF_DIR=build/signoff/pre_hold_shift/parasitics REPAIR_MODE=shift FLOW_DIR=$(REPAIR_DIR) \
 	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/hold_repair.log -exit flow/hold_repair.tcl
 
 $(REPAIR_DIR)/results/6_final.gds: $(REPAIR_DIR)/results/6_final.odb

@@ -1,14 +1,21 @@
-# FAST CORNER ALONE, SHIFT MODE
+# FAST CORNER ALONE, ONE MODE A SESSION
 # After the setup repair, shift hold at ff was the last miss: configuration registers into SRAM data
 # pins (table_data to din0, -2.6 ps in base4, -0.12 ns once the setup repair split long wires).
+# The functional pass came with the deeper word clock tree: the divider, clocked at the root in
+# func, into the scan data pin of the next chain flop and into status_q (-0.14 ns at ff, -0.16 ns
+# at tt in the clean run). REPAIR_MODE names the mode, and each pass reads an extraction of its own.
 set ::env(STA_CORNER) fast
+set mode shift
+if { [info exists ::env(REPAIR_MODE)] } {
+  set mode $::env(REPAIR_MODE)
+}
 source flow/load.tcl
 if { ![info exists ::env(REPAIR_SPEF_DIR)] } {
   error "REPAIR_SPEF_DIR is not set"
 }
 read_db $flow_dir/results/6_final.odb
 set ::clock_tree_built 1
-read_timing_setup shift
+read_timing_setup $mode
 set_dont_use {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}
 set block [ord::get_db_block]
 file mkdir $flow_dir/reports
@@ -59,10 +66,10 @@ foreach pin [get_pins -hierarchical *] {
 }
 
 # HOLD
-puts "HOLD before"
+puts "HOLD $mode before"
 report_worst_slack -min
 repair_timing -hold -hold_margin 0.05 -verbose
-puts "HOLD after"
+puts "HOLD $mode after"
 report_worst_slack -min
 foreach net [$block getNets] {
   $net setDoNotTouch 0

@@ -240,11 +240,12 @@ dict for {name net} $clock_nets {
 puts "REPAIR [dict size $clock_nets] clock nets and $held_drivers clock buffers held"
 
 # REPAIR
-# Margins, because placement estimates of changed nets read lighter than sign-off's extraction
+# Margins, because placement estimates of changed nets read lighter than sign-off's extraction.
+# With 0.3 ns of setup margin the first clean run read +0.31 ns here and -0.075 ns at sign-off.
 repair_design -slew_margin 25 -cap_margin 25 -verbose
 repair_report design
 
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
 repair_report timing
 
 # LONG WIRES LEFT OVER
