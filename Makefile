@@ -12,7 +12,7 @@ include checks.mk
 include views.mk
 include eco.mk
 
-.PHONY: all ci model-test cases bench mutants eco-bench early signoff clean
+.PHONY: all ci model-test cases bench mutants eco-bench early signoff release clean
 
 all: place
 
@@ -79,6 +79,20 @@ signoff: repair eco-a eco-ab
 	$(MAKE) views VIEWS_FINAL=$(ECO_AB_DIR)/results/6_final VIEWS_DIR=build/views/handoff_eco_ab || failed="$$failed views_eco_ab"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET: every step passed"
+
+# RELEASE
+# The release bars of sign-off on each of the three databases that make signoff built
+.PHONY: release
+release:
+	@failed=""; \
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --release --out build/signoff/release_jig \
+	  || failed="$$failed jig"; \
+	(cd build/eco_a/src && $(SIGNOFF) run signoff/jig_eco_a.toml -j $(THREADS) -D start=$(abspath $(REPAIR_DIR)) \
+	  --release --out build/signoff/release_jig_eco_a) || failed="$$failed jig_eco_a"; \
+	(cd build/eco_ab/src && $(SIGNOFF) run signoff/jig_eco_ab.toml -j $(THREADS) -D start=$(abspath $(ECO_A_DIR)) \
+	  --release --out build/signoff/release_jig_eco_ab) || failed="$$failed jig_eco_ab"; \
+	if [ -n "$$failed" ]; then echo "RELEASE FAILED:$$failed"; exit 1; fi; \
+	echo "RELEASE: every configuration passed its release bars"
 
 # CONTINUOUS INTEGRATION
 ci: model-test xsim bench mutants eco-bench flow-ci early floorplan-check
