@@ -42,7 +42,8 @@ build/eco_ab/stamps/src.done: build/eco_ab/stamps/src.sha
 # ECO DATABASES
 # Each change is synthesized in its copy by the same flow, compared with the database it patches by
 # scripts/eco_netlist.py, and applied to that database by flow/eco_apply.tcl with sign-off's
-# parasitics of it. A runs on the repaired base, B on the result of A.
+# parasitics of it. flow/eco_repair.tcl then sizes and buffers the changed nets on extracted
+# parasitics of the routed result. A runs on the repaired base, B on the result of A.
 ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
   $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8,build/views/lib/$(macro).lib)
 
@@ -66,11 +67,15 @@ build/$(1)/parasitics.done: $(3)/results/6_final.odb
 	$$(SIGNOFF) run signoff/jig.toml -j $$(THREADS) -D flow=$(3) --only parasitics --out build/$(1)/start_signoff
 	touch $$@
 
-$(2)/results/6_final.odb: build/$(1)/patch.tcl build/$(1)/parasitics.done flow/eco_apply.tcl eco/$(subst eco_ab,eco_b,$(1)).tcl $$(STAGE_SETUP)
+$(2)/results/5_2_route.odb: build/$(1)/patch.tcl build/$(1)/parasitics.done flow/eco_apply.tcl eco/$(subst eco_ab,eco_b,$(1)).tcl $$(STAGE_SETUP)
 	mkdir -p $(2)/results
 	ECO_START=$(3)/results/6_final.odb ECO_PATCH=build/$(1)/patch.tcl ECO_SETUP=eco/$(subst eco_ab,eco_b,$(1)).tcl \
-	  ECO_SPEF_DIR=build/$(1)/start_signoff/parasitics ECO_CHAINS=$(4) FLOW_DIR=$(2) \
+	  ECO_SPEF_DIR=build/$(1)/start_signoff/parasitics ECO_CHAINS=$(4) FLOW_DIR=$(2) THREADS=$$(THREADS) \
 	  $$(OPENROAD) -no_init -log $(2)/eco_apply.log -exit flow/eco_apply.tcl
+
+$(2)/results/6_final.odb: $(2)/results/5_2_route.odb flow/eco_repair.tcl flow/eco_extract.tcl $$(STAGE_SETUP)
+	ECO_SETUP=eco/$(subst eco_ab,eco_b,$(1)).tcl FLOW_DIR=$(2) THREADS=$$(THREADS) OPENROAD=$$(OPENROAD) \
+	  $$(OPENROAD) -no_init -log $(2)/eco_repair.log -exit flow/eco_repair.tcl
 
 $(2)/results/6_final.gds: $(2)/results/6_final.odb
 	$$(call stream_gds,$(2))

@@ -1,6 +1,9 @@
 # SLOW CORNER ALONE
 set ::env(STA_CORNER) slow
 source flow/load.tcl
+if { [info exists ::env(THREADS)] } {
+  set_thread_count $::env(THREADS)
+}
 foreach name {ECO_START ECO_PATCH ECO_SETUP ECO_SPEF_DIR ECO_CHAINS} {
   if { ![info exists ::env($name)] } {
     error "$name is not set"
@@ -17,7 +20,6 @@ file mkdir $flow_dir/reports
 # The change's own settings: clock_siblings (pairs of a new register pattern and an existing
 # register whose clock leaf it joins), patch_sinks, and the hand edits ahead of the netlist patch
 source $::env(ECO_SETUP)
-set eco_prefix [file rootname [file tail $::env(ECO_SETUP)]]
 
 # SNAPSHOT
 proc net_pins { net } {
@@ -109,35 +111,85 @@ foreach inst [$block getInsts] {
   }
 }
 
+# BUFFER TREES
+# A signal that the flow buffered has copies across the die, and a new input may read any of them.
+proc tree_root { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {__(buf|clkbuf)_\d+$} [[[$driver getInst] getMaster] getName]] } {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    set above [$input getNet]
+    if { $above eq "NULL" || [$above getSigType] in {POWER GROUND CLOCK} || [llength [$above getBTerms]] > 0 } {
+      return $net
+    }
+    set net $above
+  }
+}
+proc tree_nets { net } {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]] } {
+      set output [[$inst findITerm X] getNet]
+      if { $output ne "NULL" && [$output getSigType] ni {POWER GROUND CLOCK} } {
+        lappend nets {*}[tree_nets $output]
+      }
+    }
+  }
+  return $nets
+}
+set free_inputs {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isInputSignal] && $net ne "NULL" && [dict exists $before [$net getName]]
+         && [$net getSigType] ni {POWER GROUND CLOCK} && [llength [tree_nets [tree_root $net]]] > 1 } {
+      dict set free_inputs [$inst getName]/[[$iterm getMTerm] getName] [tree_root $net]
+    }
+  }
+}
+
 # PLACEMENT OF NEW CELLS
-# Each new cell starts at the centre of the placed pins it connects to, new cells last, in rounds.
-proc pin_centre { inst placed } {
+# Each new cell goes where it lengthens its nets least: per axis, the median of the ends of the
+# boxes around each net's other placed pins. Inputs on a buffered signal do not pull, because they
+# move to the nearest copy afterwards. A few sweeps over the new cells let chains of them settle.
+proc net_boxes { inst placed free_inputs } {
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+         || [dict exists $free_inputs [$inst getName]/[[$iterm getMTerm] getName]] } {
       continue
     }
+    set box {}
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if { $other_inst eq $inst || ![dict exists $placed [$other_inst getName]] } {
         continue
       }
-      # on a wide net only the driver counts
-      if { [llength [$net getITerms]] > 12 && ![$other isOutputSignal] } {
-        continue
-      }
       lassign [$other_inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
+      if { $box eq "" } {
+        set box [list $x $y $x $y]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr { min($x0, $x) }] [expr { min($y0, $y) }] [expr { max($x1, $x) }] [expr { max($y1, $y) }]]
+      }
+    }
+    if { $box ne "" } {
+      lassign $box x0 y0 x1 y1
+      lappend xs $x0 $x1
+      lappend ys $y0 $y1
     }
   }
-  if { [llength $xs] == 0 } {
-    return {}
-  }
-  return [list [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
-    [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]]
+  return [list $xs $ys]
+}
+proc median { values } {
+  set values [lsort -integer $values]
+  set middle [expr { [llength $values] / 2 }]
+  return [expr { ([lindex $values [expr { $middle - 1 }]] + [lindex $values $middle]) / 2 }]
 }
 set placed {}
 foreach inst [$block getInsts] {
@@ -148,20 +200,32 @@ foreach inst [$block getInsts] {
 set waiting $new_cells
 for { set round 0 } { $round < 20 && [llength $waiting] > 0 } { incr round } {
   set still {}
+  set found {}
   foreach inst $waiting {
-    set centre [pin_centre $inst $placed]
-    if { $centre eq "" } {
+    lassign [net_boxes $inst $placed $free_inputs] xs ys
+    if { [llength $xs] == 0 } {
       lappend still $inst
       continue
     }
-    $inst setLocation {*}$centre
+    $inst setLocation [median $xs] [median $ys]
     $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] 1
+    lappend found [$inst getName]
+  }
+  foreach name $found {
+    dict set placed $name 1
   }
   set waiting $still
 }
 if { [llength $waiting] > 0 } {
   error "no place found for [lmap inst $waiting { $inst getName }]"
+}
+for { set sweep 0 } { $sweep < 10 } { incr sweep } {
+  foreach inst $new_cells {
+    lassign [net_boxes $inst $placed $free_inputs] xs ys
+    if { [llength $xs] > 0 } {
+      $inst setLocation [median $xs] [median $ys]
+    }
+  }
 }
 
 # CLOCKS OF NEW REGISTERS
@@ -261,113 +325,41 @@ close $chain_file
 # NEAREST COPY OF A BUFFERED NET
 # The netlist patch reads a signal at the root of its buffer tree (the word reset at its
 # synchronizer, for one), so 40 new loads far across the die slowed all of that tree's loads by
-# 2.4 ns. A new cell's input moves to the net of the same buffer tree whose driver stands nearest.
-proc tree_nets { net } {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]] } {
-      set output [[$inst findITerm X] getNet]
-      if { $output ne "NULL" && [$output getSigType] ni {POWER GROUND CLOCK} } {
-        lappend nets {*}[tree_nets $output]
-      }
-    }
-  }
-  return $nets
-}
+# 2.4 ns. A new input on a buffered signal moves to the copy whose driver stands nearest to its
+# cell. Choosing by the nearest pin put the loads back on the root, whose pins are the tree's
+# first buffers spread over the die, and cost the same paths 2.9 ns.
 set moved_inputs 0
-foreach inst $new_cells {
+dict for {pin root} $free_inputs {
+  regexp {^(.*)/([^/]+)$} $pin - name terminal
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $terminal]
   lassign [$inst getLocation] x y
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-         || ![dict exists $before [$net getName]] || [[$iterm getMTerm] getName] in {CLK SCD SCE} } {
+  set best [$iterm getNet]
+  set best_distance 1e18
+  foreach copy [tree_nets $root] {
+    set driver [$copy getFirstOutput]
+    if { $driver eq "NULL" } {
       continue
     }
-    set best $net
-    set driver [$net getFirstOutput]
-    set best_distance 1e18
-    if { $driver ne "NULL" } {
-      lassign [[$driver getInst] getLocation] dx dy
-      set best_distance [expr { abs($dx - $x) + abs($dy - $y) }]
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr { abs($dx - $x) + abs($dy - $y) }]
+    if { $distance < $best_distance } {
+      set best_distance $distance
+      set best $copy
     }
-    foreach copy [lrange [tree_nets $net] 1 end] {
-      lassign [[[$copy getFirstOutput] getInst] getLocation] dx dy
-      set distance [expr { abs($dx - $x) + abs($dy - $y) }]
-      if { $distance < $best_distance } {
-        set best_distance $distance
-        set best $copy
-      }
-    }
-    if { $best ne $net } {
-      $iterm disconnect
-      $iterm connect $best
-      incr moved_inputs
-    }
+  }
+  if { $best ne [$iterm getNet] } {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_inputs
   }
 }
 puts "ECO $moved_inputs new inputs moved to a nearer copy of their net"
 
-# NEW CELLS SIZED
-# The copied gates keep the sizes that synthesis gave them for its own placement. On placement
-# estimates, a new gate that drives a net over the slew or capacitance limit takes its _4 variant,
-# and a changed net that still is gets a buf_8 halfway to each load over the limit, put in by
-# odb because the resizer's insert_buffer stops here (EST-0104). Start cells keep their sizes.
-estimate_parasitics -placement
-proc violators { } {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  return [lsort -unique [lmap {- name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $text] {
-    set name
-  }]]
-}
-set resized 0
-foreach name [violators] {
-  set pin [get_pins -quiet $name]
-  if { $pin eq "" } {
-    continue
-  }
-  set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
-  if { $driver eq "NULL" || [dict exists $start_cells [[$driver getInst] getName]] } {
-    continue
-  }
-  set master [[[$driver getInst] getMaster] getName]
-  set stronger [regsub {_\d+$} $master _4]
-  if { $stronger ne $master && [[ord::get_db] findMaster $stronger] ne "NULL" } {
-    replace_cell [[$driver getInst] getName] $stronger
-    incr resized
-  }
-}
-set split 0
-foreach name [violators] {
-  set pin [get_pins -quiet $name]
-  if { $pin eq "" || [get_property $pin direction] ne "input" } {
-    continue
-  }
-  set net [get_nets -of_objects $pin]
-  set db_net [sta::sta_to_db_net $net]
-  set driver [$db_net getFirstOutput]
-  if { $driver eq "NULL" || [$db_net getSigType] eq "CLOCK" || ([dict exists $before [$db_net getName]]
-       && [dict get $before [$db_net getName]] eq [net_pins $db_net]) } {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] x0 y0
-  set load [sta::sta_to_db_pin $pin]
-  lassign [[$load getInst] getLocation] x1 y1
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] ${eco_prefix}_split_$split]
-  set split_net [odb::dbNet_create $block ${eco_prefix}_split_net_$split]
-  $load disconnect
-  $load connect $split_net
-  [$buffer findITerm A] connect $db_net
-  [$buffer findITerm X] connect $split_net
-  $buffer setLocation [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]
-  $buffer setPlacementStatus PLACED
-  incr split
-}
-puts "ECO $resized new gates upsized, $split long wires split"
-
 # TIMING ON SIGN-OFF'S PARASITICS
+# Changed nets on placement estimates, which read long wires light. The repair stage sizes on
+# extracted parasitics after the route.
+estimate_parasitics -placement
 sta::set_path_divider |
 read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
 sta::set_path_divider /
@@ -425,29 +417,14 @@ puts "ECO [llength $changed_nets] nets to route again"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco.rpt
 
 # DETAILED ROUTE
+# Antennas, sizing and buffering on extracted parasitics, and fill follow in flow/eco_repair.tcl.
 set_routing_layers -signal met1-met4
 detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
-for { set pass 0 } { $pass < 3 && [check_antennas] > 0 } { incr pass } {
-  repair_antennas -ratio_margin 30
-  detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
-}
-check_antennas -report_file $flow_dir/reports/eco_antennas.rpt
-
-# FILL
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 \
-  sky130_fd_sc_hd__fill_1}
-check_placement -verbose
-global_connect
 
 # RESULTS
-write_db $flow_dir/results/6_final.odb
-write_def $flow_dir/results/6_final.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if { [regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]] } {
-      lappend physical_only [$master getName]
-    }
-  }
+set cell_file [open $flow_dir/eco_cells.txt w]
+foreach inst $new_cells {
+  puts $cell_file [$inst getName]
 }
-write_verilog -remove_cells $physical_only $flow_dir/results/6_final.v
+close $cell_file
+write_db $flow_dir/results/5_2_route.odb
