@@ -44,31 +44,34 @@ early: $(FLOW_DIR)/3_1_global_place.odb
 # Each database gets the command's whole run (inside its patched copy for the ECOs), then the
 # project's own checks on it: scan shift on its final netlist and the clock tree figures on
 # sign-off's SPEF; the base also the four-state run, utilization with the ECO reserves, and the
-# hand-off views. Every step runs, and the target fails at the end if any failed.
+# hand-off views. Every step runs, and the target fails at the end if any failed. The copies get
+# the recorded figures of runs/ just before their runs, so that editing a record rebuilds no ECO.
 ECO_A_DIR  := build/eco_a/work/flow
 ECO_AB_DIR := build/eco_ab/work/flow
 
-signoff: repair eco-a eco-ab
+signoff: base eco-a eco-ab
 	@failed=""; \
-	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --out build/signoff/jig || failed="$$failed jig"; \
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(BASE_DIR) --out build/signoff/jig || failed="$$failed jig"; \
 	$(MAKE) xsim || failed="$$failed xsim"; \
-	$(MAKE) scan-sim FLOW_DIR=$(FLOW_DIR) SCAN_NETLIST=$(REPAIR_DIR)/results/6_final.v SCAN_OUT=build/checks/scan_base \
+	$(MAKE) scan-sim FLOW_DIR=$(FLOW_DIR) SCAN_NETLIST=$(BASE_DIR)/results/6_final.v SCAN_OUT=build/checks/scan_base \
 	  || failed="$$failed scan-sim"; \
-	$(MAKE) clock-check CLOCK_DB=$(REPAIR_DIR)/results/6_final.odb CLOCK_SPEF_DIR=build/signoff/jig/parasitics \
+	$(MAKE) clock-check CLOCK_DB=$(BASE_DIR)/results/6_final.odb CLOCK_SPEF_DIR=build/signoff/jig/parasitics \
 	  || failed="$$failed clock-check"; \
-	mkdir -p build/checks; $(MAKE) clock-report CLOCK_REPORT_DB=$(REPAIR_DIR)/results/6_final.odb \
+	mkdir -p build/checks; $(MAKE) clock-report CLOCK_REPORT_DB=$(BASE_DIR)/results/6_final.odb \
 	  CLOCK_REPORT_SPEF=build/signoff/jig/parasitics/ss_100C_1v60.spef CLOCK_REPORT_LOG=build/checks/clock_tree_base.log \
 	  || failed="$$failed clock-report"; \
-	$(MAKE) post-check POST_DB=$(REPAIR_DIR)/results/6_final.odb || failed="$$failed post-check"; \
-	$(MAKE) views VIEWS_FINAL=$(REPAIR_DIR)/results/6_final || failed="$$failed views"; \
+	$(MAKE) post-check POST_DB=$(BASE_DIR)/results/6_final.odb || failed="$$failed post-check"; \
+	$(MAKE) views VIEWS_FINAL=$(BASE_DIR)/results/6_final || failed="$$failed views"; \
+	mkdir -p build/eco_a/src/runs; cp runs/signoff.csv build/eco_a/src/runs/; \
 	(cd build/eco_a/src && $(SIGNOFF) run signoff/jig_eco_a.toml -j $(THREADS) \
-	  -D start=$(abspath $(REPAIR_DIR)) --out build/signoff/jig_eco_a) || failed="$$failed jig_eco_a"; \
+	  -D start=$(abspath $(BASE_DIR)) --out build/signoff/jig_eco_a) || failed="$$failed jig_eco_a"; \
 	(cd build/eco_a/src && $(MAKE) xsim) || failed="$$failed xsim_eco_a"; \
 	$(MAKE) scan-sim FLOW_DIR=$(ECO_A_DIR) SCAN_NETLIST=$(ECO_A_DIR)/results/6_final.v SCAN_OUT=build/checks/scan_eco_a \
 	  || failed="$$failed scan-sim_eco_a"; \
 	$(MAKE) clock-check CLOCK_DB=$(ECO_A_DIR)/results/6_final.odb CLOCK_SPEF_DIR=build/eco_a/work/signoff/jig_eco_a/parasitics \
 	  || failed="$$failed clock-check_eco_a"; \
 	$(MAKE) views VIEWS_FINAL=$(ECO_A_DIR)/results/6_final VIEWS_DIR=build/views/handoff_eco_a || failed="$$failed views_eco_a"; \
+	mkdir -p build/eco_ab/src/runs; cp runs/signoff.csv build/eco_ab/src/runs/; \
 	(cd build/eco_ab/src && $(SIGNOFF) run signoff/jig_eco_ab.toml -j $(THREADS) \
 	  -D start=$(abspath $(ECO_A_DIR)) --out build/signoff/jig_eco_ab) || failed="$$failed jig_eco_ab"; \
 	(cd build/eco_ab/src && $(MAKE) xsim) || failed="$$failed xsim_eco_ab"; \
@@ -85,10 +88,12 @@ signoff: repair eco-a eco-ab
 .PHONY: release
 release:
 	@failed=""; \
-	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --release --out build/signoff/release_jig \
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(BASE_DIR) --release --out build/signoff/release_jig \
 	  || failed="$$failed jig"; \
-	(cd build/eco_a/src && $(SIGNOFF) run signoff/jig_eco_a.toml -j $(THREADS) -D start=$(abspath $(REPAIR_DIR)) \
+	mkdir -p build/eco_a/src/runs; cp runs/signoff.csv build/eco_a/src/runs/; \
+	(cd build/eco_a/src && $(SIGNOFF) run signoff/jig_eco_a.toml -j $(THREADS) -D start=$(abspath $(BASE_DIR)) \
 	  --release --out build/signoff/release_jig_eco_a) || failed="$$failed jig_eco_a"; \
+	mkdir -p build/eco_ab/src/runs; cp runs/signoff.csv build/eco_ab/src/runs/; \
 	(cd build/eco_ab/src && $(SIGNOFF) run signoff/jig_eco_ab.toml -j $(THREADS) -D start=$(abspath $(ECO_A_DIR)) \
 	  --release --out build/signoff/release_jig_eco_ab) || failed="$$failed jig_eco_ab"; \
 	if [ -n "$$failed" ]; then echo "RELEASE FAILED:$$failed"; exit 1; fi; \

@@ -81,7 +81,7 @@ $(2)/results/6_final.gds: $(2)/results/6_final.odb
 	$$(call stream_gds,$(2))
 endef
 
-$(eval $(call eco_database,eco_a,build/eco_a/work/flow,$(REPAIR_DIR),$(FLOW_DIR)/scan_chains.txt))
+$(eval $(call eco_database,eco_a,build/eco_a/work/flow,$(BASE_DIR),$(FLOW_DIR)/scan_chains.txt))
 $(eval $(call eco_database,eco_ab,build/eco_ab/work/flow,build/eco_a/work/flow,build/eco_a/work/flow/scan_chains.txt))
 
 eco-a: build/eco_a/work/flow/results/6_final.gds

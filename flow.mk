@@ -195,6 +195,30 @@ $(REPAIR_DIR)/results/6_final.odb: $(STAMP_DIR)/repair.sha
 $(REPAIR_DIR)/results/6_final.gds: $(REPAIR_DIR)/results/6_final.odb
 	$(call stream_gds,$(REPAIR_DIR))
 
+# SETUP FINISH
+# The last setup misses are sized away on the repaired database with sign-off's own extraction,
+# with no buffer added and no cell moved but those resized. The result is the base database that
+# the ECOs start from and that is signed off.
+BASE_DIR := $(FLOW_DIR)/base
+
+.PHONY: base
+base: $(BASE_DIR)/results/6_final.gds
+
+$(STAMP_DIR)/base.sha: $(REPAIR_DIR)/results/6_final.odb $(REPAIR_DIR)/results/6_final.gds flow/setup_finish.tcl \
+  $(STAGE_SETUP) signoff/jig.toml FORCE
+	$(stamp)
+
+$(BASE_DIR)/results/6_final.odb: $(STAMP_DIR)/base.sha
+	rm -rf $(BASE_DIR)
+	mkdir -p $(BASE_DIR)/results
+	cp $(REPAIR_DIR)/results/1_synth.v $(REPAIR_DIR)/results/6_final.odb $(REPAIR_DIR)/results/6_final.def $(BASE_DIR)/results/
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --only parasitics --out build/signoff/pre_finish
+	REPAIR_SPEF_DIR=build/signoff/pre_finish/parasitics FLOW_DIR=$(BASE_DIR) \
+	  $(OPENROAD) -no_init -log $(BASE_DIR)/setup_finish.log -exit flow/setup_finish.tcl
+
+$(BASE_DIR)/results/6_final.gds: $(BASE_DIR)/results/6_final.odb
+	$(call stream_gds,$(BASE_DIR))
+
 # Insertion delay and skew of each sub-tree at ss, on CLOCK_REPORT_SPEF or the placement estimate
 CLOCK_REPORT_DB   ?= $(FLOW_DIR)/4_cts.odb
 CLOCK_REPORT_SPEF ?=
