@@ -58,8 +58,18 @@ Database
 
 * applies the hand edits and the netlist patch, and leaves the cells that lose their loads in place, so that no start cell moves or goes
 * makes each new register a scan flop, hangs its clock on the leaf of a named sibling register (``clock_siblings``) and puts it in the scan chain ahead of the nearest chain flop
-* places new cells at the centre of their pins, moves each new input to the copy of its net in the same buffer tree whose driver stands nearest (the patch reads the word reset at its synchronizer, and 40 new loads there cost every reset path 2.4 ns), upsizes new gates that drive a net over a limit, splits changed nets that stay over it with a buf_8, and legalizes new cells with every start cell locked
-* routes the changed nets incrementally, repairs antennas and fills
+* places each new cell where it adds the least wire to its nets, over ten passes so that chains of new cells settle, and then moves each new input to the copy of its net in the same buffer tree whose driver stands nearest (the patch reads the word reset at its synchronizer, and 40 new loads there cost every reset path 2.4 ns)
+* legalizes new cells with every start cell locked, routes the changed nets incrementally and writes ``5_2_route.odb`` with the list of new cells
+
+``flow/eco_repair.tcl`` then mends the routed result on extracted parasitics, because placement estimates read the new wires at under half their routed load.
+``flow/eco_extract.tcl`` extracts the routed block in a session of its own (an extraction inside the repair session rewrote the routed wires, and detailed routing then stopped with DRT-1010), and its capacitances equalled sign-off's SPEF on every net of ECO A.
+Each net that touches a new cell and is over its capacitance limit or 1.2 ns of slew at ss is mended:
+
+* a start cell keeps its own loads, and its new loads move behind a buf_4 at its output
+* a new gate with near loads is upsized to _4
+* a new gate with far loads drives a chain of buf_4, one repeater each 600 um
+
+Only that round's cells are legalized and routed again, and rounds repeat until no changed net is over. Antennas and fill follow, and the stage stops with an error if a changed net is still over.
 
 The sign-off configurations ``signoff/jig_eco_a.toml`` and ``signoff/jig_eco_ab.toml`` take the base configuration and its limits, and add a ``[frozen]`` table against the start database (ports, pins, pin order, outline, clock tree and placement, with the new registers excepted) and goals of at most 300 added cells and no moved start cell.
 They run inside the patched copies.

@@ -338,6 +338,64 @@ After the tree the SDC is read again with ``clock_tree_built`` set, so the port 
 The ECO guard band (0.364 ns plus the reserve as setup uncertainty on the E5 sum and biquad output registers) is applied in every repair and left out of the reports.
 ``flow/clock_report.tcl`` gives the insertion delay and skew of each sub-tree at ss, on the placement estimate after the tree stage (``clock_tree_cts.log`` in the flow folder) and on sign-off's parasitics in ``make signoff``.
 
+Insertion delay and skew of each sub-tree at ss on the final base, from ``flow/clock_report.tcl`` on sign-off's SPEF (clean run, commit e544556; the setup finish stage resizes no clock cell, so the figures of the repaired database stand):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sub-tree
+     - Sinks
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Skew (ns)
+   * - ``cfg_clk``, behind the clock mux
+     - 716
+     - 3.923
+     - 4.028
+     - 4.091
+     - 0.167
+   * - Tone gate, channel 0
+     - 79
+     - 4.110
+     - 4.227
+     - 4.361
+     - 0.251
+   * - Channel gate, channel 0
+     - 381
+     - 4.048
+     - 4.135
+     - 4.235
+     - 0.187
+   * - Tone gate, channel 1
+     - 79
+     - 4.003
+     - 4.125
+     - 4.294
+     - 0.292
+   * - Channel gate, channel 1
+     - 381
+     - 4.047
+     - 4.122
+     - 4.197
+     - 0.151
+   * - Ungated registers
+     - 91
+     - 3.885
+     - 4.079
+     - 4.237
+     - 0.351
+   * - SRAM clock pins (ungated tree)
+     - 12
+     - 3.944
+     - 4.155
+     - 4.361
+     - 0.417
+
+The word clock registers spread 0.476 ns at ss (the plan's target is 250 ps), set by the earliest ungated register (a linearizer output register, 3.885 ns) and the latest register of channel 0's tone gate (4.361 ns); at ff they spread 0.144 ns.
+The divider is clocked at 0.83 ns at ss, 3.3 ns ahead of the word clock mean, which the functional hold pass of the repair covers.
+The worst clock-path slew on the tree is 0.405 ns at ss, under the SDC's 0.5 ns.
+
 Routing
 =======
 

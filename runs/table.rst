@@ -253,6 +253,42 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 0 DRC, LVS clean; 251 cells added, none moved; ``SIGNOFF OPEN``
      - 310,660 um2 of cells
      - ECO A and ECO B databases
+   * - clean1: make signoff at 1248e87, small trees rebuilt by halving
+     - routed, repaired; whole sign-off run
+     - -0.909 at ss in sign-off (3 endpoints)
+     - -1.26
+     - -0.412 (func, tt)
+     - 0
+     - 0 DRC, LVS clean; port skew 0.646 ns over 0.5
+     - 313,880 um2 of cells
+     - Clock tree: small trees rebuilt by halving
+   * - clean2: clock split ahead of the repair (0d72567)
+     - repaired; whole sign-off run
+     - -0.075 at ss in sign-off (2 endpoints)
+     - -0.09
+     - -0.157 (func, tt)
+     - 0
+     - clocks pass
+     - 313,640 um2 of cells
+     - Clock tree: small trees rebuilt by halving
+   * - clean3: repair setup margin 0.5 ns
+     - repair stopped (GRT-0703)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Clock tree: small trees rebuilt by halving
+   * - clean4: functional hold pass, margin 0.3 ns (704616a)
+     - repaired; whole sign-off run with --record
+     - -0.074 at ss in sign-off (2 endpoints)
+     - -0.09
+     - passes, every mode and corner
+     - 0
+     - 0 DRC, LVS clean; clocks pass
+     - 313,650 um2 of cells
+     - Clock tree: small trees rebuilt by halving
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 
