@@ -45,7 +45,8 @@ early: $(FLOW_DIR)/3_1_global_place.odb
 # project's own checks on it: scan shift on its final netlist and the clock tree figures on
 # sign-off's SPEF; the base also the four-state run, utilization with the ECO reserves, and the
 # hand-off views. Every step runs, and the target fails at the end if any failed. The copies get
-# the recorded figures of runs/ just before their runs, so that editing a record rebuilds no ECO.
+# the pending list and the recorded figures just before their runs, so that editing either
+# rebuilds no ECO.
 ECO_A_DIR  := build/eco_a/work/flow
 ECO_AB_DIR := build/eco_ab/work/flow
 
@@ -62,7 +63,7 @@ signoff: base eco-a eco-ab
 	  || failed="$$failed clock-report"; \
 	$(MAKE) post-check POST_DB=$(BASE_DIR)/results/6_final.odb || failed="$$failed post-check"; \
 	$(MAKE) views VIEWS_FINAL=$(BASE_DIR)/results/6_final || failed="$$failed views"; \
-	mkdir -p build/eco_a/src/runs; cp runs/signoff.csv build/eco_a/src/runs/; \
+	mkdir -p build/eco_a/src/runs; cp runs/signoff.csv build/eco_a/src/runs/; cp signoff/pending build/eco_a/src/signoff/; \
 	(cd build/eco_a/src && $(SIGNOFF) run signoff/jig_eco_a.toml -j $(THREADS) \
 	  -D start=$(abspath $(BASE_DIR)) --out build/signoff/jig_eco_a) || failed="$$failed jig_eco_a"; \
 	(cd build/eco_a/src && $(MAKE) xsim) || failed="$$failed xsim_eco_a"; \
@@ -71,7 +72,7 @@ signoff: base eco-a eco-ab
 	$(MAKE) clock-check CLOCK_DB=$(ECO_A_DIR)/results/6_final.odb CLOCK_SPEF_DIR=build/eco_a/work/signoff/jig_eco_a/parasitics \
 	  || failed="$$failed clock-check_eco_a"; \
 	$(MAKE) views VIEWS_FINAL=$(ECO_A_DIR)/results/6_final VIEWS_DIR=build/views/handoff_eco_a || failed="$$failed views_eco_a"; \
-	mkdir -p build/eco_ab/src/runs; cp runs/signoff.csv build/eco_ab/src/runs/; \
+	mkdir -p build/eco_ab/src/runs; cp runs/signoff.csv build/eco_ab/src/runs/; cp signoff/pending build/eco_ab/src/signoff/; \
 	(cd build/eco_ab/src && $(SIGNOFF) run signoff/jig_eco_ab.toml -j $(THREADS) \
 	  -D start=$(abspath $(ECO_A_DIR)) --out build/signoff/jig_eco_ab) || failed="$$failed jig_eco_ab"; \
 	(cd build/eco_ab/src && $(MAKE) xsim) || failed="$$failed xsim_eco_ab"; \
@@ -90,10 +91,10 @@ release:
 	@failed=""; \
 	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(BASE_DIR) --release --out build/signoff/release_jig \
 	  || failed="$$failed jig"; \
-	mkdir -p build/eco_a/src/runs; cp runs/signoff.csv build/eco_a/src/runs/; \
+	mkdir -p build/eco_a/src/runs; cp runs/signoff.csv build/eco_a/src/runs/; cp signoff/pending build/eco_a/src/signoff/; \
 	(cd build/eco_a/src && $(SIGNOFF) run signoff/jig_eco_a.toml -j $(THREADS) -D start=$(abspath $(BASE_DIR)) \
 	  --release --out build/signoff/release_jig_eco_a) || failed="$$failed jig_eco_a"; \
-	mkdir -p build/eco_ab/src/runs; cp runs/signoff.csv build/eco_ab/src/runs/; \
+	mkdir -p build/eco_ab/src/runs; cp runs/signoff.csv build/eco_ab/src/runs/; cp signoff/pending build/eco_ab/src/signoff/; \
 	(cd build/eco_ab/src && $(SIGNOFF) run signoff/jig_eco_ab.toml -j $(THREADS) -D start=$(abspath $(ECO_A_DIR)) \
 	  --release --out build/signoff/release_jig_eco_ab) || failed="$$failed jig_eco_ab"; \
 	if [ -n "$$failed" ]; then echo "RELEASE FAILED:$$failed"; exit 1; fi; \
