@@ -289,6 +289,33 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 0 DRC, LVS clean; clocks pass
      - 313,650 um2 of cells
      - Clock tree: small trees rebuilt by halving
+   * - base: setup finish on clean4 (e544556)
+     - base database, GDS; whole sign-off run in make signoff
+     - +0.131 at ss in sign-off
+     - 0
+     - +0.058 (every mode and corner)
+     - 0
+     - 0 DRC, LVS clean; ``SIGNOFF PASS``
+     - 313,660 um2 of cells, 51.0% utilization
+     - make signoff from a clean checkout
+   * - eco_a: ECO A on base, new placement and repair stage
+     - patched, routed, repaired, GDS; whole sign-off run
+     - +0.138 at ss in sign-off
+     - 0
+     - +0.057
+     - 0
+     - 0 DRC, LVS clean; 208 cells added, none moved
+     - 314,840 um2 of cells
+     - make signoff from a clean checkout; ECO repair on extracted parasitics
+   * - eco_ab: ECO B on eco_a, parallel-prefix incrementer
+     - patched, routed, repaired, GDS; whole sign-off run
+     - +0.138 at ss in sign-off
+     - 0
+     - +0.057
+     - 0
+     - 0 DRC, LVS clean; 269 cells added, none moved
+     - 316,420 um2 of cells
+     - make signoff from a clean checkout; ECO repair on extracted parasitics
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 
