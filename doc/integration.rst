@@ -6,7 +6,8 @@ Waiuku-JIG integration notes
 Every signal pin is on met3 at the west or east edge, and the supply pins are met5 straps that run across the block.
 The delay-line drivers abut the east edge, and the clock, resets, AXI4-Lite port, sequencer inputs and test pins enter at the west edge.
 Port behaviour and the register map are given in the interface notes, and the port budgets are derived in the timing constraints.
-Figures come from base4, the signed-off base database, unless another run is named beside them.
+The released databases come from the clean run of ``make signoff`` (commit e66d24a, ``runs/clean_signoff.rst``), whose clock tree was rebuilt after base4.
+Figures are from that run where it is named, and from base4 elsewhere, where the release was not measured again.
 
 Outline and pins
 ================
@@ -123,29 +124,25 @@ Timing was closed with 0.364 ns of setup and 0.05 ns of hold uncertainty on ``cl
 The jitter of the clock delivered to the pin must fit in them.
 Every input was timed as driven by a ``sky130_fd_sc_hd__buf_4``, and every west output with 20 fF.
 
-Clock arrival after the ``clk`` pin edge, functional mode, without derates (base4, sign-off):
+Clock arrival after the ``clk`` pin edge, functional mode, without derates (clean run base, ``make clock-check`` on sign-off's SPEF):
 
 .. list-table::
    :header-rows: 1
 
    * - Point
      - ss (ns)
-     - tt (ns)
      - ff (ns)
-   * - word clock registers, mean
-     - 3.243
-     - 1.818
-     - 1.204
-   * - configuration registers, mean
-     - 3.324
-     - 1.811
-     - 1.183
-   * - ``cfg_clk_o`` pin
-     - 3.663
-     - 2.001
-     - 1.308
+   * - word clock registers, mean (skew)
+     - 4.132 (0.476)
+     - 1.537 (0.144)
+   * - configuration registers, mean (skew)
+     - 4.028 (0.167)
+     - 1.449 (0.067)
+   * - divide-by-two register
+     - 0.828
+     - 0.305
 
-``cfg_clk_o`` is taken from the leaf of the AXI4-Lite register nearest the forwarding buffer, and reaches the pin 0.34 ns after the configuration registers' mean at ss.
+``cfg_clk_o`` is taken from the leaf of the AXI4-Lite register nearest the forwarding buffer, and reached the pin 0.34 ns after the configuration registers' mean at ss in base4.
 A late forwarded clock costs the AXI4-Lite inputs that time and gives it to the outputs, so the inputs are the tighter side.
 
 AXI4-Lite budgets against ``cfg_clk_o``, each half the ``cfg_clk`` period:
@@ -358,7 +355,7 @@ For base4 it is run as ``make views VIEWS_FINAL=build/base4/repair/results/6_fin
 * Each SDC is written by the timer after it has read the project constraints with the clock tree built, so the port budgets name the register pins they count from. It sources no file and holds no absolute path.
 * ``make views`` reads every corner back in each mode, and fails on a net left out of the SPEF or an SDC that does not read cleanly.
 
-``make views`` has not yet been run on base4, so no view set of base4 exists.
+``make signoff`` wrote and read back the view sets of all three databases of the clean run (``build/views/handoff``, ``handoff_eco_a`` and ``handoff_eco_ab``).
 
 Engineering changes and software
 ================================
@@ -401,8 +398,8 @@ Known limits
      - Figure
      - Run
    * - Clock tree against the plan's targets
-     - word clock register skew 0.630 ns (target 250 ps), ``u_channel0/u_sine_a/u_macro/clk0`` 0.373 ns after the ``clk`` mean (300 ps), 17 clock tree pins over the 0.5 ns clock-path slew at ss, worst 0.622 ns
-     - base4, ``make clock-check``
+     - word clock register skew 0.476 ns at ss (target 250 ps); the clock-path slew (worst 0.405 ns against 0.5 ns) and the SRAM clock pins (-0.188 to +0.230 ns) meet theirs
+     - clean run base, ``make clock-check``
    * - SRAM timing
      - typical-only model derated by 10% at every corner, so every SRAM path is an estimate
      - base4, sign-off
@@ -418,20 +415,9 @@ Known limits
    * - Proof against the RTL
      - 32 of 5,542 compare points (noise ``scaled_u`` bits) rest on 20,000 random cycles, and only ``scan_en`` = 0 is compared
      - base4, sign-off
-   * - ECO A electrical
-     - 32 pins over the 1.5 ns slew limit at ss (worst ``eco_a_92/B`` 2.57 ns), 10 over their capacitance limit (worst ``eco_a_93/Y`` 164 fF against 91.6 fF), 2 pins at tt over by 10 ps
-     - eco_a
-   * - ECO B setup
-     - -1.223 ns on 4 endpoints (TNS -2.04 ns), ``round_up`` through the ripple incrementer into ``sum_e5[15]`` of channel 1
-     - eco_ab
-   * - ECO B electrical
-     - 34 pins over the slew limit at ss (worst ``eco_a_92/B`` 2.61 ns), 11 over capacitance, 2 pins at tt over by 30 ps, all on ECO A's new gates
-     - eco_ab
    * - Scan test
      - no ATPG patterns or fault coverage, no SRAM test
      - not run
-   * - Hand-off views
-     - not made from base4
-     - not run
-
-``make signoff`` from a clean checkout, which rebuilds all three databases, has not been run.
+   * - Power
+     - 61.2 mW at tt on the workload, an estimate as above
+     - clean run base, sign-off

@@ -43,10 +43,10 @@ Sign-off
      - base
      - eco_a
      - eco_ab
-   * - Verdict
-     - see below
-     - see below
-     - see below
+   * - Verdict in ``make signoff``
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 30 passed
    * - Setup at ss (ns)
      - +0.131
      - +0.138
@@ -72,7 +72,8 @@ Sign-off
      - 
      - 
 
-The ECO columns come from the ``--record`` runs of the same databases in their copies, whose only failures were pending rows with nothing left under them; the pending list was then cleared of them.
+The ECO figures were first recorded by ``--record`` runs of the same databases in their copies, whose only failures were pending rows with nothing left under them; the pending list was then cleared of them, and the runs of ``make signoff`` matched the records.
+Scan shift passes on all three netlists, and the clock check misses only the skew on all three (0.476, 0.477 and 0.478 ns at ss), since the ECOs keep the tree.
 
 Project checks on the base:
 
