@@ -23,12 +23,12 @@ Verdicts
      - skew missed (0.476 ns at ss), slew and SRAM pins pass
    * - eco_a (``build/eco_a/work/flow``)
      - ``SIGNOFF PASS``, 30 passed
-     - RELEASE_ECO_A
+     - ``SIGNOFF PASS``, 30 passed
      - pass
      - skew missed (0.477 ns at ss), slew and SRAM pins pass
    * - eco_ab (``build/eco_ab/work/flow``)
      - ``SIGNOFF PASS``, 30 passed
-     - RELEASE_ECO_AB
+     - ``SIGNOFF PASS``, 30 passed
      - pass
      - skew missed (0.478 ns at ss), slew and SRAM pins pass
 
