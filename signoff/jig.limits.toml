@@ -78,3 +78,9 @@ max = 10
 figure = "die_area_um2"
 min = 3054739
 max = 3054740
+
+# Power at tt on the workload, the specification's 5 mW model of each SRAM included: at most 57 mW
+# from release 1.1 (61.2 mW at release 1.0).
+[[goal]]
+figure = "power_mw"
+max = 57.0
