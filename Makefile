@@ -58,6 +58,9 @@ signoff: base eco-a eco-ab
 	  || failed="$$failed scan-sim"; \
 	$(MAKE) clock-check CLOCK_DB=$(BASE_DIR)/results/6_final.odb CLOCK_SPEF_DIR=build/signoff/jig/parasitics \
 	  || failed="$$failed clock-check"; \
+	$(MAKE) sram-tie-check || failed="$$failed sram-tie-check"; \
+	$(MAKE) sram-tie-check SRAM_NETLIST=$(BASE_DIR)/results/6_final.v SRAM_OUT=build/checks/sram_base \
+	  || failed="$$failed sram-tie-check_base"; \
 	mkdir -p build/checks; $(MAKE) clock-report CLOCK_REPORT_DB=$(BASE_DIR)/results/6_final.odb \
 	  CLOCK_REPORT_SPEF=build/signoff/jig/parasitics/ss_100C_1v60.spef CLOCK_REPORT_LOG=build/checks/clock_tree_base.log \
 	  || failed="$$failed clock-report"; \
@@ -71,6 +74,8 @@ signoff: base eco-a eco-ab
 	  || failed="$$failed scan-sim_eco_a"; \
 	$(MAKE) clock-check CLOCK_DB=$(ECO_A_DIR)/results/6_final.odb CLOCK_SPEF_DIR=build/eco_a/work/signoff/jig_eco_a/parasitics \
 	  || failed="$$failed clock-check_eco_a"; \
+	$(MAKE) sram-tie-check SRAM_NETLIST=$(ECO_A_DIR)/results/6_final.v SRAM_OUT=build/checks/sram_eco_a \
+	  || failed="$$failed sram-tie-check_eco_a"; \
 	$(MAKE) views VIEWS_FINAL=$(ECO_A_DIR)/results/6_final VIEWS_DIR=build/views/handoff_eco_a || failed="$$failed views_eco_a"; \
 	mkdir -p build/eco_ab/src/runs; cp runs/signoff.csv build/eco_ab/src/runs/; cp signoff/pending build/eco_ab/src/signoff/; \
 	(cd build/eco_ab/src && $(SIGNOFF) run signoff/jig_eco_ab.toml -j $(THREADS) \
@@ -80,6 +85,8 @@ signoff: base eco-a eco-ab
 	  || failed="$$failed scan-sim_eco_ab"; \
 	$(MAKE) clock-check CLOCK_DB=$(ECO_AB_DIR)/results/6_final.odb CLOCK_SPEF_DIR=build/eco_ab/work/signoff/jig_eco_ab/parasitics \
 	  || failed="$$failed clock-check_eco_ab"; \
+	$(MAKE) sram-tie-check SRAM_NETLIST=$(ECO_AB_DIR)/results/6_final.v SRAM_OUT=build/checks/sram_eco_ab \
+	  || failed="$$failed sram-tie-check_eco_ab"; \
 	$(MAKE) views VIEWS_FINAL=$(ECO_AB_DIR)/results/6_final VIEWS_DIR=build/views/handoff_eco_ab || failed="$$failed views_eco_ab"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET: every step passed"

@@ -33,8 +33,9 @@ scan-sim-bad:
 CLOCK_DB       ?=
 CLOCK_SPEF_DIR ?=
 CLOCK_ARGS     ?=
+# The SRAM clock pins are counted against NTONES: port 1 of a sine SRAM that no tone reads has no clock.
 CLOCK_RUN = $(PYTHON) checks/clock/run_clock.py --flow-dir $(or $(FLOW_DIR),build/flow) $(if $(CLOCK_DB),--db $(CLOCK_DB)) \
-            $(if $(CLOCK_SPEF_DIR),--spef-dir $(CLOCK_SPEF_DIR)) $(CLOCK_ARGS)
+            $(if $(CLOCK_SPEF_DIR),--spef-dir $(CLOCK_SPEF_DIR)) --ntones $(or $(NTONES),1) $(CLOCK_ARGS)
 
 .PHONY: clock-check clock-check-bad clock-check-spef-bad post-check post-check-bad
 
@@ -46,6 +47,22 @@ clock-check-bad:
 
 clock-check-spef-bad:
 	$(CLOCK_RUN) --damage-spef
+
+# SRAM PORT TIES
+# On SRAM_NETLIST, by default the synthesized netlist: clk1 and csb1 of every unused SRAM port are tied high
+# and every used port's clock comes from clk. The -bad run checks a copy with one unused port's clock tied
+# low (with all ports in use, one clk0 tied high), written to SRAM_OUT.
+SRAM_NETLIST ?= $(or $(FLOW_DIR),build/flow)/results/1_2_yosys.v
+SRAM_OUT     ?= build/checks/sram
+SRAM_RUN = $(PYTHON) checks/sram/run_sram_ties.py $(SRAM_NETLIST) --ntones $(or $(NTONES),1) --out $(SRAM_OUT)
+
+.PHONY: sram-tie-check sram-tie-check-bad
+
+sram-tie-check:
+	$(SRAM_RUN)
+
+sram-tie-check-bad:
+	$(SRAM_RUN) --break-copy
 
 # UTILIZATION AND ECO RESERVES
 # Core utilization, setup slack into the E5 sums and biquad outputs at ss, and the local density around

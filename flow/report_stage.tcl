@@ -103,10 +103,16 @@ dict for {clock pins} $latencies {
   }
 }
 
-# SRAM clock pins against the word clock registers' mean
+# SRAM clock pins against the word clock registers' mean; the unused ports' pins are tied high
 set worst_offset 0.0
+set clocked 0
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"] {
-  dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if { ![dict exists $arrivals clk] } {
+    continue
+  }
+  incr clocked
+  dict for {corner time} [dict get $arrivals clk] {
     set offset [expr { $time * 1e9 - [dict get $word_mean $corner] }]
     if { abs($offset) > abs($worst_offset) } {
       set worst_offset $offset
@@ -114,7 +120,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
     }
   }
 }
-puts [format "CLOCK SRAM pins: largest offset from the word clock mean %.3f ns (%s)" $worst_offset $worst_pin]
+puts [format "CLOCK SRAM pins: %d clocked, largest offset from the word clock mean %.3f ns (%s)" $clocked $worst_offset $worst_pin]
 
 # Slew at every pin of the clock network at ss, against the SDC's 0.5 ns
 set worst_slew 0.0

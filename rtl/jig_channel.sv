@@ -107,7 +107,7 @@ module jig_channel #(parameter int NTONES = 2) (
   assign sine_read = tone_en & {NTONES{on_w}};
   assign write_sine_a = table_write & (table_select == 2'd1);
 
-  jig_sram_256x32 u_sine_a (
+  jig_sram_256x32 #(.PORT1_USED(NTONES >= 2)) u_sine_a (
     .clk         (clk),
     .enable0     (sine_read[0] | write_sine_a),
     .write0      (write_sine_a),
@@ -134,8 +134,8 @@ module jig_channel #(parameter int NTONES = 2) (
 
     assign write_sine_b = table_write & (table_select == 2'd2);
 
-    // Port 1 is not used and stays deselected.
-    jig_sram_256x32 u_sine_b (
+    // Port 1 is not used: no clock, deselected.
+    jig_sram_256x32 #(.PORT1_USED(1'b0)) u_sine_b (
       .clk         (clk),
       .enable0     (sine_read[2] | write_sine_b),
       .write0      (write_sine_b),

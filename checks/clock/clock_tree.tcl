@@ -119,6 +119,9 @@ foreach pin [all_registers -clock_pins] {
     error "falling-edge sink $name is not handled"
   }
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if { [llength $clocks] == 0 && [string match sky130_sram_* [get_property $inst ref_name]] } {
+    continue
+  }
   if { [llength $clocks] == 0 } {
     puts "CLOCKTREE unclocked $name"
     incr unclocked
@@ -138,6 +141,67 @@ foreach pin [all_registers -clock_pins] {
   lappend sinks [list $kind [lindex $clocks 0] $name [expr { ($early + $late) / 2 }]]
 }
 puts "CLOCKTREE sinks [llength $sinks] unclocked $unclocked"
+
+# SRAM CLOCK PINS
+# A port that is not used has its clock pin held high by a tie cell. Every SRAM clock pin that no clock
+# reaches is reported with its driver and the constant the timer sees on it.
+proc tie_state { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return {floating none}
+  }
+  switch [$net getSigType] {
+    POWER { return [list high "power:[$net getName]"] }
+    GROUND { return [list low "ground:[$net getName]"] }
+  }
+  set drivers {}
+  set kinds {}
+  foreach other [$net getITerms] {
+    if { ![$other isOutputSignal] } {
+      continue
+    }
+    set master [[[$other getInst] getMaster] getName]
+    set term [[$other getMTerm] getName]
+    lappend drivers "[[$other getInst] getName]/$term:$master"
+    if { ([regexp {__conb_\d+$} $master] && $term eq "HI") || [regexp -nocase {tiehi|tieh} $master] } {
+      lappend kinds high
+    } elseif { ([regexp {__conb_\d+$} $master] && $term eq "LO") || [regexp -nocase {tielo|tiel} $master] } {
+      lappend kinds low
+    } else {
+      lappend kinds driven
+    }
+  }
+  foreach port [$net getBTerms] {
+    lappend drivers "port:[$port getName]"
+    lappend kinds [expr { [$port getIoType] eq "INPUT" ? "port" : "driven" }]
+  }
+  if { [llength $drivers] == 0 } {
+    return [list floating "net:[$net getName]"]
+  }
+  set kinds [lsort -unique $kinds]
+  set state [expr { [llength $kinds] == 1 ? [lindex $kinds 0] : "mixed" }]
+  return [list $state [join $drivers ,]]
+}
+set sram_macros 0
+foreach cell [get_cells -hierarchical *] {
+  if { ![string match sky130_sram_* [get_property $cell ref_name]] } {
+    continue
+  }
+  incr sram_macros
+  foreach pin [get_pins -of_objects $cell] {
+    if { ![regexp {/clk\d+$} [get_full_name $pin]] } {
+      continue
+    }
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if { [llength $clocks] } {
+      continue
+    }
+    lassign [tie_state $pin] state drivers
+    puts "CLOCKTREE sramtie [get_full_name $pin] $state sim [sta::pin_sim_logic_value $pin] drivers $drivers"
+  }
+}
+puts "CLOCKTREE srammacros $sram_macros"
 
 # LATENCY AND SKEW BY CLOCK
 foreach clock [lsort -unique [lmap sink $sinks { lindex $sink 1 }]] {

@@ -10,6 +10,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(ROOT / "checks" / "sram"))
+from sram_ports import clocked_pin_count, expected_macros, macro_key  # noqa: E402
+
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 CORNER_NAMES = {"slow": ("slow", "ss_100C_1v60", "ss"), "fast": ("fast", "ff_n40C_1v95", "ff")}
@@ -115,6 +118,8 @@ PATTERNS = {
     "clock": re.compile(rf"clock (\S+) registers (\d+) min ({NUMBER}) mean ({NUMBER}) max ({NUMBER}) skew ({NUMBER})"),
     "extremes": re.compile(r"extremes (\S+) (\S+) (\S+)"),
     "sram": re.compile(rf"sram (\S+) clock (\S+) arrival ({NUMBER}) offset ({NUMBER})"),
+    "sramtie": re.compile(r"sramtie (\S+) (\w+) sim (\S+) drivers (\S+)"),
+    "srammacros": re.compile(r"srammacros (\d+)"),
     "divider": re.compile(rf"divider (\S+) clock (\S+) arrival ({NUMBER}) offset ({NUMBER})"),
     "offset": re.compile(rf"offset (\S+) ({NUMBER})"),
     "slewpins": re.compile(r"slewpins (\d+)"),
@@ -123,7 +128,7 @@ PATTERNS = {
     "slewover": re.compile(rf"slewover (\d+) limit ({NUMBER})"),
     "end": re.compile(r"end"),
 }
-REQUIRED = ("parasitics", "session", "sinks", "buffers", "clock", "sram", "slewpins", "slew", "slewover", "end")
+REQUIRED = ("parasitics", "session", "sinks", "srammacros", "buffers", "clock", "slewpins", "slew", "slewover", "end")
 
 
 def parse(lines, label):
@@ -164,6 +169,44 @@ def session(args, database, mode, corner, out):
     found["note"] = note
     found["log"] = log
     return found, None
+
+
+# SRAM PORTS
+# The pins without a clock must be exactly the clk1 pins of the unused ports, each tied high. The timer's
+# constant and the net's drivers must both say so.
+def sram_pins(args, found, failures):
+    expected = expected_macros(args.ntones)
+    unused = {key for key, used in expected.items() if not used}
+    clocked = len(found["sram"])
+    wanted = clocked_pin_count(args.ntones)
+    macros = int(found["srammacros"][0][0])
+    if macros != len(expected):
+        failures.append(f"{macros} SRAM macros, expected {len(expected)} at NTONES = {args.ntones}")
+    if clocked != wanted:
+        failures.append(f"{clocked} SRAM clock pins on a clock, expected {wanted} at NTONES = {args.ntones}")
+    lines = []
+    tied = set()
+    seen = set()
+    for pin, state, sim, drivers in found["sramtie"]:
+        instance, _, name = pin.rpartition("/")
+        key = macro_key(instance)
+        verdict = state == "high" and sim == "1"
+        lines.append(f"    {pin}: {state}, timer constant {sim}, drivers {drivers} {'ok' if verdict else 'MISSED'}")
+        if name != "clk1" or key not in unused:
+            failures.append(f"SRAM clock pin {pin} has no clock, but its port is in use at NTONES = {args.ntones}")
+        elif not verdict:
+            failures.append(f"SRAM clock pin {pin} of an unused port is {state} with timer constant {sim} "
+                            f"(drivers {drivers}), not tied high")
+        else:
+            tied.add(key)
+        if name == "clk1":
+            seen.add(key)
+    for channel, wrapper in sorted(unused - seen):
+        failures.append(f"port 1 of u_channel{channel}/{wrapper} is unused at NTONES = {args.ntones}, but its clk1 has a clock")
+    verdict = clocked == wanted and macros == len(expected) and tied == unused == seen
+    lines.insert(0, f"  SRAM clock pins: {clocked} clocked (expected {wanted} at NTONES = {args.ntones}), "
+                    f"{len(tied)} tied high (expected {len(unused)}), {macros} macros {'ok' if verdict else 'MISSED'}")
+    return lines
 
 
 # FIGURES AGAINST THE LIMITS
@@ -209,14 +252,28 @@ def judge(args, mode, corner, found):
     for clock in ("clk", "cfg_clk"):
         if clock not in means:
             failures.append(f"no register on {clock}")
+    found["means"] = means
+
+    # The insertion delay limit holds at ss, the ff figures are only reported
+    binding = corner == "slow"
+    verdict = all(mean <= args.insertion_max for mean in means.values())
+    state = ("ok" if verdict else "MISSED") if binding else "reported (limit at ss)"
+    figures = ", ".join(f"{name} {mean:.3f}" for name, mean in sorted(means.items()))
+    lines.append(f"  insertion delay, mean of the registers: {figures} ns, limit {args.insertion_max:.3f} {state}")
+    for name, mean in sorted(means.items()):
+        if binding and mean > args.insertion_max:
+            failures.append(f"insertion delay {mean:.3f} ns, mean of the {name} registers, limit {args.insertion_max:.3f}")
+
+    lines += sram_pins(args, found, failures)
     srams = sorted(found["sram"], key=lambda entry: abs(float(entry[3])), reverse=True)
-    pin, clock, arrival, offset = srams[0]
-    verdict = abs(float(offset)) <= args.offset_max
-    span = f"{min(float(entry[3]) for entry in srams):+.3f} to {max(float(entry[3]) for entry in srams):+.3f}"
-    lines.append(f"  SRAM clock pins - clk mean: {len(srams)} pins, {span} ns, worst {float(offset):+.3f} at {pin}, "
-                 f"limit {args.offset_max:.3f} {'ok' if verdict else 'MISSED'}")
-    if not verdict:
-        failures.append(f"SRAM clock pin {pin} {float(offset):+.3f} ns from the clk mean, limit {args.offset_max:.3f}")
+    if srams:
+        pin, clock, arrival, offset = srams[0]
+        verdict = abs(float(offset)) <= args.offset_max
+        span = f"{min(float(entry[3]) for entry in srams):+.3f} to {max(float(entry[3]) for entry in srams):+.3f}"
+        lines.append(f"  SRAM clock pins - clk mean: {len(srams)} pins, {span} ns, worst {float(offset):+.3f} at {pin}, "
+                     f"limit {args.offset_max:.3f} {'ok' if verdict else 'MISSED'}")
+        if not verdict:
+            failures.append(f"SRAM clock pin {pin} {float(offset):+.3f} ns from the clk mean, limit {args.offset_max:.3f}")
     for entry in srams:
         if entry[1] != "clk":
             failures.append(f"SRAM clock pin {entry[0]} is on {entry[1]}, not on clk")
@@ -244,6 +301,19 @@ def judge(args, mode, corner, found):
     return lines, failures, unread
 
 
+def summary(args, jobs, results):
+    print(f"CLOCK SUMMARY insertion delay, mean register arrival after the clk pin, limit {args.insertion_max:.3f} ns at ss")
+    print("  mode   corner      clk  cfg_clk  SRAM pins clocked, tied")
+    for (mode, corner), (found, error) in zip(jobs, results):
+        label = CORNER_NAMES[corner][2]
+        if error or "means" not in found:
+            print(f"  {mode:6} {label:6}  no figures")
+            continue
+        means = [f"{found['means'][clock]:7.3f}" if clock in found["means"] else "      -" for clock in ("clk", "cfg_clk")]
+        tied = sum(1 for entry in found["sramtie"] if entry[1] == "high")
+        print(f"  {mode:6} {label:6}  {means[0]}  {means[1]}  {len(found['sram'])}, {tied}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Clock tree skew, insertion delay, offsets and slew, one session a mode and corner")
     parser.add_argument("--flow-dir", default=os.environ.get("FLOW_DIR", "build/flow"))
@@ -255,6 +325,8 @@ def main():
     parser.add_argument("--skew-max", type=float, default=0.25)
     parser.add_argument("--offset-max", type=float, default=0.30)
     parser.add_argument("--slew-max", type=float, default=0.5)
+    parser.add_argument("--insertion-max", type=float, default=3.2, help="mean register arrival of each clock at ss, ns")
+    parser.add_argument("--ntones", type=int, default=int(os.environ.get("NTONES", "1")))
     parser.add_argument("--out", default="build/post/clock")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--threads", type=int, default=1)
@@ -262,6 +334,8 @@ def main():
     args = parser.parse_args()
 
     os.chdir(ROOT)
+    if args.ntones not in (1, 2, 3):
+        fail(f"NTONES = {args.ntones}, expected 1 to 3")
     if args.jobs * args.threads > 4:
         fail(f"{args.jobs} sessions of {args.threads} threads exceed 4 threads")
     flow = Path(args.flow_dir)
@@ -315,7 +389,7 @@ def main():
             args.spefs[corner] = (copy, f"SPEF {copy}, damaged copy of {spef}")
             print(f"CLOCK damaged {spef} into {copy}: {renamed} renamed, parasitics of {dropped} left out")
 
-    print(f"CLOCK database {database}{'' if args.tree else ' PRE-TREE: ideal clocks, figures for parsing only'}")
+    print(f"CLOCK database {database}, NTONES = {args.ntones}{'' if args.tree else ' PRE-TREE: ideal clocks, figures for parsing only'}")
     # One session a mode and corner: with several corners loaded, generated clocks mix their latencies
     jobs = [(mode, corner) for mode in MODES for corner in CORNERS]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -331,6 +405,7 @@ def main():
         print("\n".join(lines))
         unread += spef_unread
         failures += [f"{mode}/{corner}: {text}" for text in missed]
+    summary(args, jobs, results)
     seconds = time.monotonic() - start
     if not args.tree:
         for text in failures:
