@@ -136,6 +136,7 @@ views: views-inputs
 	  if [ -s $(VIEWS_DIR)/$$file ]; then ls -l $(VIEWS_DIR)/$$file | awk '{ printf "VIEWS %-20s %12d bytes\n", $$NF, $$5 }'; \
 	  else echo "VIEWS FAIL: $(VIEWS_DIR)/$$file missing or empty"; missing=1; fi; \
 	done; exit $$missing
+	@$(MAKE) --no-print-directory views-ports VIEWS_DIR=$(VIEWS_DIR) || { echo "VIEWS FAIL: port timing of the models"; exit 1; }
 	@echo "VIEWS RESULT PASS ($(VIEWS_DIR))"
 
 # WRITING
@@ -157,3 +158,30 @@ views-readback: $(VIEWS_READBACKS)
 
 $(VIEWS_READBACKS): views-readback-%:
 	$(call views_session,readback_$(subst -,_,$*),flow/views_readback.tcl,VIEWS_CORNER=$(firstword $(subst -, ,$*)) VIEWS_MODE=$(lastword $(subst -, ,$*)))
+
+# PORT TIMING
+# The arcs of the slow and fast models by port group, beside the release 1.0 figures when they are there
+VIEWS_PORTS_REFERENCE ?= $(wildcard runs/reports/views_ports_release_1_0.txt)
+VIEWS_PORTS_BAD       ?= build/views/ports_bad
+
+.PHONY: views-ports views-ports-bad
+
+views-ports:
+	@$(PYTHON) flow/views_ports.py $(VIEWS_DIR) $(if $(VIEWS_PORTS_REFERENCE),--reference $(VIEWS_PORTS_REFERENCE)) \
+	  >$(VIEWS_DIR)/ports.log; status=$$?; cat $(VIEWS_DIR)/ports.log; exit $$status
+
+# A slow model stripped of its dl_ arcs and a fast model cut short must both be reported, and the
+# report must fail.
+views-ports-bad:
+	@rm -rf $(VIEWS_PORTS_BAD); mkdir -p $(VIEWS_PORTS_BAD)
+	@cp $(VIEWS_DIR)/jig_func.sdc $(VIEWS_PORTS_BAD)/
+	@awk '/^    (pin|bus)\(/ { delay_line = /"dl_/ } delay_line && /^      timing\(\) \{/ { skip = 1 } \
+	  !skip { print } skip && /^      \}$$/ { skip = 0 }' $(VIEWS_DIR)/jig_top_slow.lib >$(VIEWS_PORTS_BAD)/jig_top_slow.lib
+	@head -c 20000 $(VIEWS_DIR)/jig_top_fast.lib >$(VIEWS_PORTS_BAD)/jig_top_fast.lib
+	@$(PYTHON) flow/views_ports.py $(VIEWS_PORTS_BAD) >$(VIEWS_PORTS_BAD)/ports.log; status=$$?; \
+	cat $(VIEWS_PORTS_BAD)/ports.log; \
+	if [ $$status -eq 0 ]; then echo "VIEWS FAIL: the damaged models pass"; exit 1; fi; \
+	for expected in "slow delay_line: 66 of 66 ports without clock_to_output" "fast: jig_top_fast.lib cannot be read"; do \
+	  grep -q "$$expected" $(VIEWS_PORTS_BAD)/ports.log || { echo "VIEWS FAIL: no '$$expected' in the report"; exit 1; }; \
+	done; \
+	echo "VIEWS ports-bad: both damaged models rejected"
