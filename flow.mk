@@ -16,7 +16,7 @@ SRAM_VIEWS  := $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kb
 STAGE_SETUP := flow/load.tcl $(SDC_FILES)
 
 .PHONY: synth floorplan global-place place cts global-route route final repair flow-ci floorplan-check floorplan-check-fault \
-  place-image route-image FORCE
+  place-image route-image units-image clock-image FORCE
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its inputs change, so a stage reruns on new
@@ -42,7 +42,7 @@ $(STAMP_DIR)/place.sha: $(FLOW_DIR)/3_1_global_place.odb flow/place.tcl flow/rep
   $(STAGE_SETUP) FORCE
 	$(stamp)
 $(STAMP_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/cts_hold.tcl flow/cts_shift.tcl flow/cts_setup.tcl \
-  flow/report_stage.tcl flow/clock_report.tcl $(STAGE_SETUP) constraints/jig_shift.sdc FORCE
+  flow/report_stage.tcl $(STAGE_SETUP) constraints/jig_shift.sdc FORCE
 	$(stamp)
 $(STAMP_DIR)/global_route.sha: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/report_stage.tcl \
   $(STAGE_SETUP) FORCE
@@ -171,7 +171,8 @@ REPAIR_DIR := $(FLOW_DIR)/repair
 
 repair: $(REPAIR_DIR)/results/6_final.gds
 
-$(STAMP_DIR)/repair.sha: $(FLOW_DIR)/results/6_final.odb $(FLOW_DIR)/results/6_final.gds flow/clock_split.tcl flow/route_repair.tcl \
+$(STAMP_DIR)/repair.sha: $(FLOW_DIR)/results/6_final.odb $(FLOW_DIR)/results/6_final.gds flow/clock_split.tcl \
+  flow/clock_balance.tcl flow/route_repair.tcl \
   flow/hold_repair.tcl $(STAGE_SETUP) constraints/jig_shift.sdc signoff/jig.toml FORCE
 	$(stamp)
 
@@ -182,6 +183,9 @@ $(REPAIR_DIR)/results/6_final.odb: $(STAMP_DIR)/repair.sha
 	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(FLOW_DIR) --only parasitics --out build/signoff/pre_split
 	REPAIR_SPEF_DIR=build/signoff/pre_split/parasitics FLOW_DIR=$(REPAIR_DIR) \
 	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/clock_split.log -exit flow/clock_split.tcl
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --only parasitics --out build/signoff/pre_balance
+	REPAIR_SPEF_DIR=build/signoff/pre_balance/parasitics FLOW_DIR=$(REPAIR_DIR) \
+	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/clock_balance.log -exit flow/clock_balance.tcl
 	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --only parasitics --out build/signoff/pre_repair
 	REPAIR_SPEF_DIR=build/signoff/pre_repair/parasitics FLOW_DIR=$(REPAIR_DIR) \
 	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/route_repair.log -exit flow/route_repair.tcl
@@ -228,6 +232,24 @@ CLOCK_REPORT_LOG  ?= $(FLOW_DIR)/clock_tree.log
 clock-report:
 	CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) STA_CORNER=slow \
 	  $(OPENROAD) -no_init -log $(CLOCK_REPORT_LOG) -exit flow/clock_report.tcl
+
+# LAYOUT PICTURES
+# Cells by unit and the clock tree by level, drawn from the base database unless IMAGE_DB names
+# another. The renderers draw text with Qt, which needs klayout's GUI mode on the offscreen platform.
+IMAGE_DB ?= $(BASE_DIR)/results/6_final.odb
+
+units-image: $(FLOW_DIR)/units.png
+clock-image: $(FLOW_DIR)/clock_tree.png
+
+$(FLOW_DIR)/units.txt: $(IMAGE_DB) flow/image_data.py
+	$(OPENROAD) -python flow/image_data.py units $< $@
+$(FLOW_DIR)/clock_tree.txt: $(IMAGE_DB) flow/image_data.py
+	$(OPENROAD) -python flow/image_data.py clock $< $@
+
+$(FLOW_DIR)/units.png: $(FLOW_DIR)/units.txt flow/unit_image.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r flow/unit_image.py -rd data=$< -rd image=$@
+$(FLOW_DIR)/clock_tree.png: $(FLOW_DIR)/clock_tree.txt flow/clock_image.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r flow/clock_image.py -rd data=$< -rd image=$@
 
 route-image: $(FLOW_DIR)/route.png
 

@@ -27,7 +27,7 @@ proc sub_tree { pin } {
     set inst [[$net getFirstOutput] getInst]
     set master [[$inst getMaster] getName]
     if { [string match *sdlclkp* $master] } {
-      return [list [regsub {/u_cell$} [$inst getName] {}] $depth]
+      return [list [regsub {/u_cell.*$} [$inst getName] {}] $depth]
     }
     if { [string match *mux2* $master] } {
       return [list "behind [regsub {/u_cell$} [$inst getName] {}]" $depth]
@@ -80,6 +80,52 @@ foreach key [lsort [dict keys $groups]] {
   puts [format "%-8s %-5s %-42s %5d %7.3f %7.3f %7.3f %6.3f %6s  %s .. %s" $clock $kind $tree [llength $sinks] \
     [lindex $times 0] $mean [lindex $times end] [expr { [lindex $times end] - [lindex $times 0] }] \
     [join $depths ,] [lindex $sinks 0 2] [lindex $sinks end 2]]
+}
+
+# CLOCK CELLS BY SUB-TREE
+# Each buffer, inverter, gate and mux of the clock network counts towards the one sub-tree whose
+# sinks it serves, or as shared where it serves several.
+set served {}
+dict for {key sinks} $groups {
+  set tree [lrange $key 2 end]
+  foreach sink $sinks {
+    set net [[sta::sta_to_db_pin [get_pins [lindex $sink 2]]] getNet]
+    while { [$net getFirstOutput] ne "NULL" } {
+      set inst [[$net getFirstOutput] getInst]
+      dict set served $inst $tree 1
+      set input ""
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK A0} && [$iterm getNet] ne "NULL" } {
+          set input $iterm
+          break
+        }
+      }
+      if { $input eq "" } {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+}
+set cells_by_tree {}
+dict for {inst trees} $served {
+  set trees [dict keys $trees]
+  set tree [expr { [llength $trees] == 1 ? [lindex $trees 0] : "shared" }]
+  dict incr cells_by_tree "$tree [regsub {sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]"
+}
+set totals {}
+dict for {key count} $cells_by_tree {
+  dict incr totals [lrange $key 0 end-1] $count
+}
+puts [format "TREE clock cells %d" [tcl::mathop::+ {*}[dict values $totals]]]
+foreach tree [lsort [dict keys $totals]] {
+  set kinds {}
+  foreach key [lsort [dict keys $cells_by_tree]] {
+    if { [lrange $key 0 end-1] eq $tree } {
+      lappend kinds "[lindex $key end] [dict get $cells_by_tree $key]"
+    }
+  }
+  puts [format "    %-42s %4d  %s" $tree [dict get $totals $tree] [join $kinds ", "]]
 }
 
 # PATHS OF THE EXTREME SINKS
