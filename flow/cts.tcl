@@ -273,7 +273,9 @@ set cfg_leaves [make_leaves cfg $cfg_sinks cfg 20]
 # Each node splits its leaves four ways, by halving along the longer side twice, so that every leaf
 # has the same number of levels above it and a bottom node drives up to fanout leaves. A buffer
 # stands at the centre of its children. Where a child stands more than 900 um away, every child of
-# that level gets the same number of repeaters, which keeps the depth equal.
+# that level gets the same number of repeaters, which keeps the depth equal. The word clock's bottom
+# nodes are clkbuf_8: clkbuf_16 there and on split upper nets cost 3.8 mW of the
+# 5.7 mW of clock power in the first routed base.
 proc halves { members } {
   set xs [lmap member $members { lindex $member 1 }]
   set ys [lmap member $members { lindex $member 2 }]
@@ -314,7 +316,7 @@ proc tree_node { members depth } {
 }
 
 # Returns the input iterm of the tree's top buffer and its place.
-proc build_tree { tree leaves fanout } {
+proc build_tree { tree leaves fanout bottom_cell } {
   global dbu
   set depth [expr { max(0, int(ceil(log([llength $leaves] / double($fanout)) / log(4) - 1e-9))) }]
   array unset ::node
@@ -342,7 +344,7 @@ proc build_tree { tree leaves fanout } {
       }
       set x $::node($id,x)
       set y $::node($id,y)
-      set buffer [new_cell clkbuf_16 clkbuf_${tree}_${level}_$index $x $y]
+      set buffer [new_cell [expr { $level == 1 ? $bottom_cell : "clkbuf_16" }] clkbuf_${tree}_${level}_$index $x $y]
       set net [new_net clknet_${tree}_${level}_$index]
       [$buffer findITerm X] connect $net
       incr index
@@ -395,7 +397,7 @@ set port_buffer [new_cell clkbuf_16 clkbuf_port $port_x $port_y]
 [$port_buffer findITerm A] connect $clk_net
 set port_net [new_net clk_port]
 [$port_buffer findITerm X] connect $port_net
-lassign [build_tree word $word_leaves 4] word_top word_x word_y
+lassign [build_tree word $word_leaves 4 clkbuf_8] word_top word_x word_y
 set trunk_count [feed trunk $port_net $port_x $port_y $word_top $word_x $word_y]
 puts [format "CLOCK word clock top at (%.0f, %.0f) um, %d trunk repeaters" \
   [expr { $word_x / $dbu }] [expr { $word_y / $dbu }] $trunk_count]
@@ -414,7 +416,7 @@ place_at $clock_mux [expr { $port_x + 30 * $dbu }] [expr { $port_y + $step }]
 replace_cell u_clkgen/u_divider_clock_mux/u_cell sky130_fd_sc_hd__mux2_8
 replace_cell u_clkgen/u_clock_mux/u_cell sky130_fd_sc_hd__mux2_8
 replace_cell $::divider sky130_fd_sc_hd__sdfxtp_4
-lassign [build_tree cfg $cfg_leaves 12] cfg_top cfg_x cfg_y
+lassign [build_tree cfg $cfg_leaves 12 clkbuf_16] cfg_top cfg_x cfg_y
 lassign [$clock_mux getLocation] mux_x mux_y
 set cfg_count [feed cfg $cfg_net $mux_x $mux_y $cfg_top $cfg_x $cfg_y]
 puts [format "CLOCK cfg_clk top at (%.0f, %.0f) um, %d repeaters from the mux" \
@@ -492,9 +494,7 @@ estimate_parasitics -placement
 # A tree net with more than 0.33 ns of slew at a load on the placement estimate gets a second
 # driver of the same cell beside the first, on the same inputs, which takes the loads beyond the
 # middle of the net, so every sink keeps its depth. The limit lies well below the SDC's 0.5 ns,
-# which leaves room for the routed wires. Nets of the upper levels are split from 0.22 ns, because
-# their long wires in the sparse south and east made each stage there 0.15 ns slower than in the
-# west, which the leaves cannot make up.
+# which leaves room for the routed wires.
 proc split_heavy { } {
   global block
   set heavy {}
@@ -515,8 +515,7 @@ proc split_heavy { } {
         set worst [expr { max($worst, [get_property [find_pin [iterm_name $iterm]] slew_max]) }]
       }
     }
-    set limit [expr { [string match *clkbuf_16 $master] ? 0.22 : 0.33 }]
-    if { $worst > $limit && [llength $loads] >= 2 } {
+    if { $worst > 0.33 && [llength $loads] >= 2 } {
       lappend heavy [list $net $driver $loads $worst]
     }
   }
@@ -623,7 +622,7 @@ proc leaf_slew { inst } {
     if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
       foreach load [[$iterm getNet] getITerms] {
         if { [$load isInputSignal] } {
-          set worst [expr { max($worst, [get_property [find_pin [iterm_name $load]] slew_max]) }]
+          set worst [expr { max($worst, [get_property [sta::find_pin [iterm_name $load]] slew_max]) }]
         }
       }
     }
