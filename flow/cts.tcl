@@ -494,7 +494,10 @@ estimate_parasitics -placement
 # A tree net with more than 0.33 ns of slew at a load on the placement estimate gets a second
 # driver of the same cell beside the first, on the same inputs, which takes the loads beyond the
 # middle of the net, so every sink keeps its depth. The limit lies well below the SDC's 0.5 ns,
-# which leaves room for the routed wires.
+# which leaves room for the routed wires. A leaf net is split from 0.20 ns, because sign-off bounds
+# register clock pins at 150 ps at tt: with leaves split from 0.33 ns and weakened for balance, 599
+# of 1,728 clock pins of the first routed base were over, up to 243 ps. Smaller clusters (10 within
+# 100 um) met the bound too but cost 1.3 mW more clock power on the estimate than these splits.
 proc split_heavy { } {
   global block
   set heavy {}
@@ -510,12 +513,18 @@ proc split_heavy { } {
     set worst 0.0
     set loads {}
     foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
+      if { [$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch] } {
         lappend loads $iterm
         set worst [expr { max($worst, [get_property [find_pin [iterm_name $iterm]] slew_max]) }]
       }
     }
-    if { $worst > 0.33 && [llength $loads] >= 2 } {
+    set limit 0.33
+    foreach iterm $loads {
+      if { [string match *df* [[[$iterm getInst] getMaster] getName]] } {
+        set limit 0.20
+      }
+    }
+    if { $worst > $limit && [llength $loads] >= 2 } {
       lappend heavy [list $net $driver $loads $worst]
     }
   }
@@ -610,11 +619,11 @@ set means [arrivals]
 print_arrivals $means
 
 # LEAF SIZES
-# A word clock leaf more than a margin from the registers' mean gets the next weaker or stronger
-# cell of its kind, and goes back if a sink's slew then passes 0.4 ns on the estimate.
+# A word clock leaf more than a margin after the registers' mean gets the next stronger cell of its
+# kind. Early leaves are left to the pads, since a weaker leaf would slow its clock pins.
 set ladders {
-  {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-  {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  {sky130_fd_sc_hd__sdlclkp_4}
 }
 proc leaf_slew { inst } {
   set worst 0.0
@@ -639,7 +648,7 @@ proc size_leaves { rounds margin } {
         continue
       }
       set offset [expr { $time - [dict get $means clk] }]
-      if { abs($offset) < $margin } {
+      if { $offset < $margin } {
         continue
       }
       set inst [$block findInst [string range $key 5 end]]

@@ -729,6 +729,11 @@ def flatten(path, cells, top):
 
 # BOUNDARY, SINKS AND ORDER
 
+
+# Clock gates and the clones that the clock tree script gives them per leaf (..._leaf_N, ..._split_N)
+GATE_CELL = re.compile(r"__s?dlclkp_\d+$")
+GATE_CLONE = re.compile(r"^(.*/u_cell)_(?:leaf|split)_\S+$")
+
 class Design:
     def __init__(self, netlist, ignored_outputs, label):
         self.netlist = netlist
@@ -756,8 +761,19 @@ class Design:
         for name, net in netlist.inputs.items():
             drive(net, ("pi", name))
             self.boundary[("pi", name)] = net
+        self.gate_clones = []
+        gate_names = {instance.name for instance in netlist.instances if GATE_CELL.search(instance.cell.name)}
         for index, instance in enumerate(netlist.instances):
             cell = instance.cell
+            # A clock gate cloned by the tree script for one leaf has its original's enables and feeds only
+            # clock pins, so it stays out of the comparison, as the original stands for it.
+            clone = GATE_CLONE.match(instance.name)
+            if clone and GATE_CELL.search(cell.name) and clone.group(1) in gate_names:
+                self.gate_clones.append(index)
+                self.ignored.append(index)
+                for net in instance.conns.values():
+                    self.passive[net].append(index)
+                continue
             if cell.kind == "none":
                 self.ignored.append(index)
                 for net in instance.conns.values():
@@ -2143,7 +2159,8 @@ def main():
     cells = load_liberty(args.liberty)
     step(f"Liberty: {len(cells)} cells")
     base = Design(flatten(args.base, cells, args.top), ignored, "base")
-    step(f"base: {len(base.netlist.instances)} cells, {len(base.sequential)} registers and macros, {len(base.sinks)} sinks")
+    step(f"base: {len(base.netlist.instances)} cells, {len(base.sequential)} registers and macros, {len(base.sinks)} sinks, "
+         f"{len(base.gate_clones)} clock gate clones left out")
     new = Design(flatten(args.new, cells, args.top), ignored, "new")
     step(f"new: {len(new.netlist.instances)} cells, {len(new.sequential)} registers and macros, {len(new.sinks)} sinks")
     for name, design in (("base", base), ("new", new)):
