@@ -142,3 +142,38 @@ The block specification and interface notes that came out of the two reviews cha
      - Table write latency and the effect of a configuration reset during the write were undefined.
      - ``BVALID`` rises at the ``cfg_clk_o`` edge that ends the cycle in which port 0 is driven; an entry caught by the reset is either old or new.
      - ``registers``, ``reset_sweep``
+
+Review of the release 1.1 plan
+==============================
+
+The power recovery of release 1.1 was reviewed by reading the released RTL, constraints, tree script and run records, with no run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PR-1
+     - serious
+     - Configuration registers gated per word by their write strobe alone would get no ``cfg_clk`` edge during the configuration reset, so the seeds and coefficients stay unknown after power-up and ``ON`` stays set after ``cfg_rst_n`` alone. The AXI4-Lite slave's holding registers and the ``cfg_clk_o`` leaf would stop between writes.
+     - A word gate's enable is its write strobe or the synchronized configuration reset, and the slave's registers and the ``cfg_clk_o`` leaf stay ungated. Release 1.1 builds no word gates: the configuration registers keep their enables and every ``cfg_clk`` register stays on an ungated leaf, so the case cannot arise.
+     - Icarus four-state run; the locked testbench's ``reset_cfg``, ``reset_both`` and ``reset_sweep`` on the final netlist (sign-off's gate simulation); scan shift simulation
+   * - PR-2
+     - serious
+     - ``clk1`` tied low on an unused sine SRAM port leaves its select at the power-up state with the clock in its read phase, so a port-1 word line could stay open under port 0's table writes. No simulation model shows it.
+     - ``clk1`` and ``csb1`` are tied high where the port is unused, by the wrapper's ``PORT1_USED`` parameter. The tree script takes only clocked SRAM pins.
+     - ``make sram-tie-check`` on the synthesized and every final netlist (and its ``-bad`` copy with one ``clk1`` tied low); clock check counting 10 clocked SRAM pins; bench on the gate netlist
+   * - PR-3
+     - serious
+     - The ``cfg_clk`` registers sit behind the divider's clock mux, the divider's clock-to-Q, the test clock mux and their own tree, so with a shallower word tree they would land well after the word clock mean, and every ``cfg_clk`` to ``clk`` path would lose that margin.
+     - The ``cfg_clk`` path is built first for least depth (divider beside the pin, two-level tree) and the word tree is balanced to it, with insertion delay at most 3.2 ns at ss. Clock network power target 4.6 mW.
+     - Clock check on sign-off's SPEF at ss and ff, in both modes: insertion, skew, ``cfg_clk`` and SRAM offsets; ``clock_power_mw`` in sign-off (``runs/release_1_1.rst``)
+   * - PR-4
+     - serious
+     - The release moves the clock latency that the chip level was timed against, so every ``dl_`` output changes earlier after the ``clk`` pin edge, and ``seq_`` sampling and ``cfg_clk_o`` move the same way. The block's own sign-off counts port budgets from its mean arrival and cannot see it.
+     - The latency is part of the interface. The integration notes and the views' port report give the new latency and port timing at ss and ff beside release 1.0's.
+     - ``make views`` port report (``flow/views_ports.py``) against ``runs/reports/views_ports_release_1_0.txt``; integration notes, section on the release 1.1 latency

@@ -192,6 +192,13 @@ Chain count and lengths are read from the chain file and the netlist.
 
 ``make scan-sim-bad`` ties the scan input of the middle flop of chain 3 (``SCAN_CUT_CHAIN``) low in a copy of the netlist.
 
+SRAM port ties
+--------------
+
+``make sram-tie-check`` (``checks/sram/run_sram_ties.py``) reads a structural netlist, by default the synthesized one, and checks that every SRAM port that ``NTONES`` leaves unused has ``clk1`` and ``csb1`` tied high (a constant or a tie cell's high output), and that every used port's clock traces back to ``clk`` through buffers, even inverter counts or clock gates.
+``make signoff`` runs it on the synthesized netlist and on the final netlist of each database.
+``make sram-tie-check-bad`` ties one unused ``clk1`` low in a copy of the netlist and must fail.
+
 Post-layout checks
 ==================
 
@@ -220,6 +227,10 @@ A sink's arrival is that of its active edge, midway between the early and late d
      - 300 ps in ``func``; reported in ``shift``, where the mux bypasses the divider
    * - Slew at every clock network pin: tree buffers and inverters, clock gates, the mux, the divider and its path to the mux, register and SRAM clock pins
      - 0.5 ns, the SDC's ``-clock_path`` limit
+   * - Insertion delay, the mean arrival at the registers of ``clk`` and of ``cfg_clk`` after the ``clk`` pin, in both modes at ss
+     - 3.2 ns (reported at ff)
+   * - Clocked SRAM clock pins, and the unused ports' clock pins tied to logic 1
+     - exactly as many as ``NTONES`` gives (10 at ``NTONES`` = 1, with 2 tied)
 
 Insertion delay is printed as minimum, mean and maximum for each clock.
 The divider register drives the ``cfg_clk`` mux and hangs on the port buffer, so it is reported apart and left out of the skew.
