@@ -42,6 +42,7 @@ No tool computes a gate-level patch, so the flow does it in three steps:
 * ``scripts/eco_netlist.py`` compares that netlist with the resynthesized one.
   It simulates both with the same random values on registers and inputs matched by name, proves net equalities with a SAT solver, and for each register named in the change's ``patch_sinks`` copies only the gates whose function no base net already has.
   Its own check simulates the patched netlist against the new one on fresh patterns.
+  The clock gate clones that the tree script adds per leaf (``u_cell_leaf_N``, ``u_cell_..._split_N``) are left out of the comparison, since they feed only clock pins and their original gate stands for them; sign-off's equivalence check proves them as enables.
 
 Registers outside ``patch_sinks`` keep their logic.
 The two syntheses merge the always-equal sign bits of the E5 sum (``sum_e5[17]`` and ``sum_e5[16]``) differently, so the modulator's code registers differ by name but not in function, and the noise sums are left unproven by the script's solver budget.

@@ -111,6 +111,15 @@ Placement picture
    * - magenta outlines
      - soft blockages
 
+The final base is drawn the same way by ``make units-image`` (``flow/image_data.py`` and ``flow/unit_image.py``), with its legend and the count of cells per unit, and its clock tree by ``make clock-image``, each cell at its level below the ``clk`` pin.
+Both pictures of the bddd7fd base:
+
+.. image:: images/jig_units.png
+   :width: 900
+
+.. image:: images/jig_clock_tree.png
+   :width: 900
+
 Macros
 ======
 
@@ -311,90 +320,111 @@ The ECO stage puts each new register into the chain of the nearest chain flop, s
 Clock tree
 ==========
 
-``flow/cts.tcl`` builds the tree with ``clock_tree_synthesis`` from clkbuf_4, clkbuf_8 and clkbuf_16, in leaves of up to 20 flops within 50 um.
-The builder's tree is kept for the two channel gates (381 registers each) and for ``cfg_clk`` (716).
-It has no non-default rule, since one stops the later timing repair.
+``flow/cts.tcl`` builds both clock trees by script, from clkbuf and sdlclkp cells, with no non-default rule (one stops the later timing repair).
+The word clock has one tree for every sink, so that gated and ungated registers stand at the same depth:
 
-The builder clusters sinks only on large nets, so the ungated registers (91, spread over the whole die) and each tone gate's registers (79, over 1 mm) are built again by the script:
+* Leaves are clusters of up to 16 registers of one kind within 200 um (ungated, behind a channel gate, or behind a tone gate).
+  A gated cluster is driven by a clone of its gate (sdlclkp, same enable, ``scan_en`` as test enable), placed at the cluster's centre, and an ungated one by a clkbuf_8.
+  Each SRAM clock pin has a clkbuf_8 of its own just outside the macro.
+  The clock pin and select of an unused SRAM port are tied high and are not on the tree.
+* Above the leaves, levels of clkbuf_16 split their leaves four ways by halving along the longer side twice, to bottom nodes of up to four leaves, and each buffer stands at the centre of its children.
+  A clkbuf_16 beside the ``clk`` pin drives the top directly.
+* A tree net whose slew at a load exceeds 0.33 ns at ss on the placement estimate (0.22 ns on the upper levels) gets a second driver of the same cell beside the first, which takes the loads beyond the middle of the net.
+* Leaves more than 70 ps from the registers' mean are resized within their kind (clkbuf_2 to clkbuf_16, sdlclkp_1 to sdlclkp_4).
+  Then, from the top down, a branch whose latest sink arrives more than 0.22 ns before the tree's latest sink gets a clkbuf_2 pad ahead of it.
 
-* Clusters of at most 8 registers within 40 um, each behind a clkbuf_8 at its centre. The ``seq_in`` port registers form clusters of their own at the west edge.
-* Each SRAM clock pin is a leaf of the ungated tree, behind a clkbuf_8 just outside the macro on the pin's side.
-* Above the leaves, clkbuf_16 levels by recursive halving along the longer side, to groups of about four leaves. Each buffer stands at the centre of its two halves, so every leaf is at the same depth and the wires of one level are alike.
-* Where a buffer stands more than 400 um from its parent, every buffer of that level gets the same number of clkbuf_16 repeaters on the way.
+``cfg_clk`` sets the insertion delay, because its path holds the divider's clock mux, the divider's clock-to-Q and the test clock mux.
+That path is built for least depth: the divider's clock mux takes the ``clk`` pin's net ahead of the port buffer, the divider (an sdfxtp_4) and the test clock mux (a mux2_8) stand beside it, and the mux drives a two-level tree of clkbuf_16 over 40 clkbuf_8 leaves of up to 20 registers.
+The mux's test input takes the port buffer's output.
+The divider's test input takes the net above the ungated leaf nearest to it, so that in shift the divider, a scan flop, is clocked with the registers of its chain.
+``cfg_clk_o`` is taken from the leaf net of the AXI4-Lite register nearest to the forwarding buffer.
+The word clock then gets clkbuf_16 stages ahead of its port buffers until the two means are within 0.15 ns.
 
-The tree is then reworked at its root:
+The placement estimate makes long clock wires lighter than routed ones.
+In the first routed base the word clock registers spread 0.45 ns at ss on the global route against 0.22 ns on the estimate.
+The repair stage therefore balances the tree again on sign-off's SPEF (``flow/clock_balance.tcl``), after the split of any clock net that the router detoured (``flow/clock_split.tcl``).
+It pads the earliest branches with clkbuf_2 (0.23 ns each at ss), planned from the top down so that no sink passes the latest one, and routes the changed nets again.
 
-* A clkbuf_16 beside the ``clk`` pin (``clkbuf_port``) drives the tree's root buffer, which the builder places at the centre of the sinks.
-* The test clock mux's ``clk`` input hangs on that buffer, and the mux takes the divider's output directly. The divider is an sdfxtp_4 and the mux a mux2_8. The builder's delay buffers ahead of the ``cfg_clk`` tree are removed.
-* The divide-by-two register is clocked through its own clock mux beside the port. Its functional input takes the port net ahead of ``clkbuf_port``, and its test input takes the word clock net one level above the leaf nearest the port.
-* ``cfg_clk_o`` is taken from the leaf net of the AXI4-Lite register nearest to the forwarding buffer, so the pin runs with the registers that the AXI4-Lite budgets count against.
-
-A clock net whose slew at a load exceeds 0.33 ns at ss on the placement estimate gets a second driver of the same cell beside the first, which takes the loads on the far side of the net's middle.
-That keeps every sink at its depth and leaves room below the SDC's 0.5 ns for the routed wires.
-The sub-trees are then balanced on their mean arrival at ss in two rounds, with clkbuf_16 stages after an early clock gate or ahead of the ungated tree, and ``cfg_clk`` gets clkbuf_16 stages after its mux until its mean is within 0.15 ns of the word clock's.
-
-In ``shift`` the mux passes ``clk`` from the same point, so the configuration registers are clocked earlier by the divider's clock-to-Q, and ``flow/cts_shift.tcl`` repairs hold again with the shift constraints.
+In ``shift`` the test clock mux passes ``clk`` from the port buffer, so the configuration registers are clocked earlier by the divider's path, and ``flow/cts_shift.tcl`` repairs hold again with the shift constraints.
 After the tree the SDC is read again with ``clock_tree_built`` set, so the port budgets count from the registers' mean arrival.
 The ECO guard band (0.364 ns plus the reserve as setup uncertainty on the E5 sum and biquad output registers) is applied in every repair and left out of the reports.
-``flow/clock_report.tcl`` gives the insertion delay and skew of each sub-tree at ss, on the placement estimate after the tree stage (``clock_tree_cts.log`` in the flow folder) and on sign-off's parasitics in ``make signoff``.
+``flow/clock_report.tcl`` gives the insertion delay and skew of each sub-tree at ss and the clock cells that serve it, on the placement estimate after the tree stage (``clock_tree_cts.log`` in the flow folder) and on sign-off's parasitics in ``make signoff``.
 
-Insertion delay and skew of each sub-tree at ss on the final base, from ``flow/clock_report.tcl`` on sign-off's SPEF (clean run, commit e544556; the setup finish stage resizes no clock cell, so the figures of the repaired database stand):
+Insertion delay and skew of each sub-tree at ss on the base of the run from an empty ``build/`` at bddd7fd (``runs/clock_tree_1_1.rst``, run 4), from ``flow/clock_report.tcl`` on sign-off's SPEF:
 
 .. list-table::
    :header-rows: 1
 
    * - Sub-tree
      - Sinks
+     - Clock cells
      - Min (ns)
      - Mean (ns)
      - Max (ns)
      - Skew (ns)
-   * - ``cfg_clk``, behind the clock mux
+   * - ``cfg_clk``, behind the test clock mux
      - 716
-     - 3.923
-     - 4.028
-     - 4.091
-     - 0.167
+     - 76
+     - 2.876
+     - 2.964
+     - 3.040
+     - 0.163
    * - Tone gate, channel 0
      - 79
-     - 4.110
-     - 4.227
-     - 4.361
-     - 0.251
+     - 21
+     - 2.933
+     - 3.012
+     - 3.103
+     - 0.170
    * - Channel gate, channel 0
      - 381
-     - 4.048
-     - 4.135
-     - 4.235
-     - 0.187
+     - 75
+     - 2.948
+     - 3.042
+     - 3.121
+     - 0.174
    * - Tone gate, channel 1
      - 79
-     - 4.003
-     - 4.125
-     - 4.294
-     - 0.292
+     - 28
+     - 2.920
+     - 2.992
+     - 3.083
+     - 0.163
    * - Channel gate, channel 1
      - 381
-     - 4.047
-     - 4.122
-     - 4.197
-     - 0.151
+     - 93
+     - 2.915
+     - 3.025
+     - 3.118
+     - 0.202
    * - Ungated registers
      - 91
-     - 3.885
-     - 4.079
-     - 4.237
-     - 0.351
-   * - SRAM clock pins (ungated tree)
-     - 12
-     - 3.944
-     - 4.155
-     - 4.361
-     - 0.417
+     - 72
+     - 2.883
+     - 2.985
+     - 3.094
+     - 0.211
+   * - SRAM clock pins (ungated)
+     - 10
+     - 
+     - 2.909
+     - 2.995
+     - 3.051
+     - 0.142
+   * - Shared (port buffer and upper levels)
+     - 
+     - 64
+     - 
+     - 
+     - 
+     - 
 
-The word clock registers spread 0.476 ns at ss (the plan's target is 250 ps), set by the earliest ungated register (a linearizer output register, 3.885 ns) and the latest register of channel 0's tone gate (4.361 ns); at ff they spread 0.144 ns.
-The divider is clocked at 0.83 ns at ss, 3.3 ns ahead of the word clock mean, which the functional hold pass of the repair covers.
-The worst clock-path slew on the tree is 0.405 ns at ss, under the SDC's 0.5 ns.
+The word clock registers spread 0.238 ns at ss (the plan's target is 250 ps), from 2.883 ns (a linearizer output register) to 3.121 ns (a biquad state register), and 0.096 ns at ff.
+Their mean arrival is 3.024 ns after the ``clk`` pin at ss, and ``cfg_clk``'s is 2.964 ns, 0.06 ns earlier.
+The divider is clocked 0.13 ns after the pin at ss, 2.9 ns ahead of the word clock mean, which the functional hold pass of the repair covers.
+The worst clock-path slew on the tree is 0.435 ns at ss, at the top buffer's input, under the SDC's 0.5 ns, and the register clock pins stay under 134 ps at tt.
+Sign-off puts the clock network at 4.51 mW at tt on the workload.
+The tree has 429 clock cells on the paths to its sinks (474 in release 1.0), among them 159 clock gates (the four of the RTL and 155 clones) and 66 clkbuf_2 pads.
 
 Routing
 =======

@@ -6,8 +6,8 @@ Waiuku-JIG integration notes
 Every signal pin is on met3 at the west or east edge, and the supply pins are met5 straps that run across the block.
 The delay-line drivers abut the east edge, and the clock, resets, AXI4-Lite port, sequencer inputs and test pins enter at the west edge.
 Port behaviour and the register map are given in the interface notes, and the port budgets are derived in the timing constraints.
-The released databases come from the clean run of ``make signoff`` (commit e66d24a, ``runs/clean_signoff.rst``), whose clock tree was rebuilt after base4.
-Figures are from that run where it is named, and from base4 elsewhere, where the release was not measured again.
+Release 1.1 replaces release 1.0 (commit e66d24a) with a new clock tree and the clocks of the unused SRAM ports tied off, which moves the clock latency that the chip level is timed against (see Clocks).
+Its figures come from the base of the run from an empty ``build/`` at bddd7fd (``runs/clock_tree_1_1.rst``, run 4), whose flow is that of the release 1.1 commit, where they are named, and from release 1.0's base4 elsewhere, where the pins and outline are the same and the figure was not measured again.
 
 Outline and pins
 ================
@@ -124,23 +124,72 @@ Timing was closed with 0.364 ns of setup and 0.05 ns of hold uncertainty on ``cl
 The jitter of the clock delivered to the pin must fit in them.
 Every input was timed as driven by a ``sky130_fd_sc_hd__buf_4``, and every west output with 20 fF.
 
-Clock arrival after the ``clk`` pin edge, functional mode, without derates (clean run base, ``make clock-check`` on sign-off's SPEF):
+Clock arrival after the ``clk`` pin edge, functional mode, without derates (base databases of bddd7fd and of the release 1.0 clean run, ``make clock-check`` on sign-off's SPEF):
 
 .. list-table::
    :header-rows: 1
 
    * - Point
-     - ss (ns)
-     - ff (ns)
+     - Release 1.1, ss (ns)
+     - Release 1.1, ff (ns)
+     - Release 1.0, ss (ns)
+     - Release 1.0, ff (ns)
    * - word clock registers, mean (skew)
+     - 3.024 (0.238)
+     - 1.103 (0.096)
      - 4.132 (0.476)
      - 1.537 (0.144)
    * - configuration registers, mean (skew)
+     - 2.964 (0.163)
+     - 1.044 (0.071)
      - 4.028 (0.167)
      - 1.449 (0.067)
    * - divide-by-two register
+     - 0.338
+     - 0.125
      - 0.828
      - 0.305
+
+Release 1.1 moves the word clock 1.11 ns earlier at ss and 0.43 ns earlier at ff, so every ``dl_`` output changes earlier after the ``clk`` pin edge, the ``seq_`` inputs are sampled earlier, and ``cfg_clk_o`` leaves earlier.
+The chip level must be timed again with the release 1.1 views before they replace release 1.0's.
+The Liberty models of the hand-off views give these figures (``make views``, port report against ``runs/reports/views_ports_release_1_0.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc of the model
+     - Release 1.1, ss (ns)
+     - Release 1.0, ss (ns)
+     - Release 1.1, ff (ns)
+     - Release 1.0, ff (ns)
+   * - ``clk`` to ``dl_*``, 10 fF (66 pins, range)
+     - 4.135 to 5.162
+     - 4.945 to 6.254
+     - 1.482 to 1.836
+     - 1.812 to 2.254
+   * - ``seq_*`` setup, range
+     - -1.038 to -0.776
+     - -2.290 to -2.038
+     - -0.448 to -0.397
+     - -0.938 to -0.890
+   * - ``seq_*`` hold, range
+     - 0.998 to 1.118
+     - 2.262 to 2.370
+     - 0.437 to 0.463
+     - 0.929 to 0.952
+   * - ``cfg_clk_o`` rise, 20 fF
+     - 3.244
+     - 4.304
+     - 1.152
+     - 1.556
+   * - ``clk`` insertion in the model (rise, max)
+     - 2.999
+     - 4.242
+     - 1.110
+     - 1.600
+
+The models carry no arcs for the AXI4-Lite ports, because those are timed against ``cfg_clk_o``, which the block generates on its test clock mux; their budgets below hold as they are.
+The release 1.1 figures of this table come from the views of the bddd7fd base, written by ``make views``.
 
 ``cfg_clk_o`` is taken from the leaf of the AXI4-Lite register nearest the forwarding buffer, and reached the pin 0.34 ns after the configuration registers' mean at ss in base4.
 A late forwarded clock costs the AXI4-Lite inputs that time and gives it to the outputs, so the inputs are the tighter side.
@@ -150,7 +199,7 @@ AXI4-Lite budgets against ``cfg_clk_o``, each half the ``cfg_clk`` period:
 * The master's outputs must be valid at the block pins 12.121 ns after the ``cfg_clk_o`` edge that launched them, and may change right after the next edge.
 * The block's outputs are valid 12.121 ns before the next ``cfg_clk_o`` edge and do not change before that edge.
 
-Port slack in the functional mode (base4, sign-off timing):
+Port slack in the functional mode (release 1.0, base4, sign-off timing), kept for reference; release 1.1 passes the same budgets in sign-off:
 
 .. list-table::
    :header-rows: 1

@@ -316,6 +316,33 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 0 DRC, LVS clean; 269 cells added, none moved
      - 316,420 um2 of cells
      - make signoff from a clean checkout; ECO repair on extracted parasitics
+   * - 1.1 tree, run 1: four-way tree, clkbuf_16 bottom nodes, upper nets split from 0.22 ns (e255c37)
+     - routed, balanced after routing; stopped in the repair
+     - 
+     - 
+     - 
+     - 0
+     - 0 DRC after routing
+     - 
+     - Clock tree and power, release 1.1 (skew 0.241 ns after the post-route balance; 57.65 mW, clock network 5.74 mW)
+   * - 1.1 tree, run 3: clkbuf_8 bottom nodes, one split limit, leaves sized both ways (0b1996b)
+     - base, ECO A, ECO B; whole sign-off runs with --record
+     - +0.210 at ss in sign-off (base)
+     - 0
+     - +0.053 (base)
+     - 0
+     - 0 DRC, LVS clean; clock pin slew at tt failed (599 pins over 150 ps)
+     - 313,113 um2 of cells; 56.00 mW
+     - Clock tree and power, release 1.1 (records of the three databases)
+   * - 1.1 tree, run 4: leaves never weakened, split from 0.20 ns (bddd7fd, from an empty build/)
+     - base; whole sign-off run; stopped in the ECOs
+     - +0.368 at ss in sign-off
+     - 0
+     - +0.041 (every mode and corner)
+     - 0
+     - 0 DRC, LVS clean; clocks pass; failed only the commit's pending power rows and release 1.0 records
+     - 312,855 um2 of cells, 54,130 placed, 51.0% utilization; 56.50 mW
+     - Clock tree and power, release 1.1
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 
