@@ -7,7 +7,8 @@ Every signal pin is on met3 at the west or east edge, and the supply pins are me
 The delay-line drivers abut the east edge, and the clock, resets, AXI4-Lite port, sequencer inputs and test pins enter at the west edge.
 Port behaviour and the register map are given in the interface notes, and the port budgets are derived in the timing constraints.
 Release 1.1 replaces release 1.0 (commit e66d24a) with a new clock tree and the clocks of the unused SRAM ports tied off, which moves the clock latency that the chip level is timed against (see Clocks).
-Its figures come from the base of the run from an empty ``build/`` at bddd7fd (``runs/clock_tree_1_1.rst``, run 4), whose flow is that of the release 1.1 commit, where they are named, and from release 1.0's base4 elsewhere, where the pins and outline are the same and the figure was not measured again.
+Its databases come from the release run of ``make signoff`` at 95034d2 (``runs/release_1_1.rst``).
+Clock figures are from the base of the run at bddd7fd (``runs/clock_tree_1_1.rst``, run 4), whose flow is that of the release commit and whose sign-off figures the release base repeats exactly, and the rest from release 1.0's base4, where the pins and outline are the same and the figure was not measured again.
 
 Outline and pins
 ================

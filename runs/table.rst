@@ -343,6 +343,33 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 0 DRC, LVS clean; clocks pass; failed only the commit's pending power rows and release 1.0 records
      - 312,855 um2 of cells, 54,130 placed, 51.0% utilization; 56.50 mW
      - Clock tree and power, release 1.1
+   * - release 1.1: base (95034d2, from an empty build/)
+     - base database, GDS; whole sign-off run and --release
+     - +0.368 at ss in sign-off
+     - 0
+     - +0.041 (every mode and corner)
+     - 0
+     - 0 DRC, LVS clean; ``SIGNOFF PASS``
+     - 312,855 um2 of cells, 54,130 placed, 51.0%; 56.50 mW
+     - Release 1.1
+   * - release 1.1: eco_a
+     - patched, routed, repaired, GDS; whole sign-off run and --release
+     - +0.368 at ss in sign-off
+     - 0
+     - +0.042
+     - 0
+     - 0 DRC, LVS clean; 206 cells added, none moved; ``SIGNOFF PASS``
+     - 314,024 um2 of cells; 56.54 mW
+     - Release 1.1
+   * - release 1.1: eco_ab
+     - patched, routed, repaired, GDS; whole sign-off run and --release
+     - +0.126 at ss in sign-off
+     - 0
+     - +0.041
+     - 0
+     - 0 DRC, LVS clean; 269 cells added, none moved; ``SIGNOFF PASS``
+     - 315,609 um2 of cells; 56.56 mW
+     - Release 1.1
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 
