@@ -6,13 +6,31 @@ set failures 0
 
 # CONSTRAINTS
 # flow.mk fails the run on read_sdc's "not found" warnings. The forwarded clock port carries a
-# generated clock and no data, so it is the one endpoint that may stand unconstrained.
+# generated clock and no data, so it is the one endpoint that may stand unconstrained, and the
+# clock pin of an unused SRAM port is tied high, so it is the one clock pin that may have no clock.
+proc tied_high { name } {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 || ![string match sky130_sram_* [get_property [$pin instance] ref_name]] } {
+    return 0
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr { [string match *__conb_* [[[$driver getInst] getMaster] getName]] &&
+                 [[$driver getMTerm] getName] eq "HI" }]
+}
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
 puts $setup_report
 foreach line [split $setup_report "\n"] {
   if { [regexp {^\s+(\S+)$} $line -> item] && $item ne "cfg_clk_o" } {
+    if { [tied_high $item] } {
+      puts "TIED HIGH $item"
+      continue
+    }
     puts "UNCONSTRAINED $item"
     incr failures
   }
