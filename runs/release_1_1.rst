@@ -124,7 +124,7 @@ Notes
 =====
 
 * The base of this run equals that of the run at bddd7fd (``runs/clock_tree_1_1.rst``, run 4) in every sign-off figure, though the repaired database differs from it in a few bytes.
-* ``make ci`` fails at 95034d2 in its flow check, which took the two tied ``clk1`` pins for unclocked clock pins. The check accepts a clock pin tied high by a tie cell from 3276a53 on. In a fresh clone with an empty ``HOME``, ``.ci/run`` passed every step ahead of the flow check, and the flow check, the early sign-off run and the floorplan check passed when run again after the fix; the whole of ``.ci/run`` was not repeated. ``make signoff`` does not run that check, so the release databases are unchanged.
+* ``make ci`` fails at 95034d2 in its flow check, which took the two tied ``clk1`` pins for unclocked clock pins. The check accepts a clock pin tied high by a tie cell from 3276a53 on. ``.ci/run`` passes in a fresh clone of d1dcbfe with an empty ``build/`` and an empty ``HOME``. ``make signoff`` does not run that check, so the release databases are unchanged.
 * The records in ``runs/signoff.csv`` come from ``--record`` runs on the run 3 tree and its ECOs, and every figure of this run lies within their 2%.
 
 Open
