@@ -49,9 +49,9 @@ clock-check-spef-bad:
 	$(CLOCK_RUN) --damage-spef
 
 # SRAM PORT TIES
-# On SRAM_NETLIST, by default the synthesized netlist: clk1 and csb1 of every unused SRAM port are tied high
-# and every used port's clock comes from clk. The -bad run checks a copy with one unused port's clock tied
-# low (with all ports in use, one clk0 tied high), written to SRAM_OUT.
+# On SRAM_NETLIST, by default the synthesized netlist, as openroad links it: clk1 and csb1 of every unused
+# SRAM port are tied high and its addr1 low, and every used port's clock comes from clk. The -bad run checks
+# a copy with one unused port's clock tied low (with all ports in use, one clk0 tied high), written to SRAM_OUT.
 SRAM_NETLIST ?= $(or $(FLOW_DIR),build/flow)/results/1_2_yosys.v
 SRAM_OUT     ?= build/checks/sram
 SRAM_RUN = $(PYTHON) checks/sram/run_sram_ties.py $(SRAM_NETLIST) --ntones $(or $(NTONES),1) --out $(SRAM_OUT)
