@@ -77,3 +77,29 @@ post-check:
 
 post-check-bad:
 	$(PYTHON) checks/post/run_post.py --flow-dir $(or $(FLOW_DIR),build/flow) $(if $(POST_DB),--db $(POST_DB)) $(POST_ARGS) $(POST_BAD_ARGS)
+
+# WORST PATHS
+# Worst slacks and paths of one sign-off output folder (the one holding timing/), written to WORST_OUT.
+# The -bad run copies its setup and hold reports to WORST_BAD_DIR, cuts the func ss setup report in half,
+# and passes only if the script rejects that report.
+WORST_IN      ?= build/signoff/jig
+WORST_OUT     ?= build/checks/worst_paths.txt
+WORST_BAD_DIR ?= build/checks/worst_paths_bad
+WORST_CUT     := timing/func/ss_100C_1v60/setup.rpt
+
+.PHONY: worst-paths worst-paths-bad
+
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py $(WORST_IN) --out $(WORST_OUT)
+
+worst-paths-bad:
+	rm -rf $(WORST_BAD_DIR)
+	mkdir -p $(WORST_BAD_DIR)
+	cd $(WORST_IN) && cp --parents timing/*/*/setup.rpt timing/*/*/hold.rpt $(abspath $(WORST_BAD_DIR))/
+	head -c $$(( $$(wc -c < $(WORST_BAD_DIR)/$(WORST_CUT)) / 2 )) $(WORST_BAD_DIR)/$(WORST_CUT) > $(WORST_BAD_DIR)/cut.rpt
+	mv $(WORST_BAD_DIR)/cut.rpt $(WORST_BAD_DIR)/$(WORST_CUT)
+	@status=0; $(PYTHON) scripts/worst_paths.py $(WORST_BAD_DIR) --out $(WORST_BAD_DIR)/worst_paths.txt \
+	  2> $(WORST_BAD_DIR)/error.txt || status=$$?; cat $(WORST_BAD_DIR)/error.txt; \
+	if [ $$status -eq 0 ]; then echo "WORST PATHS BAD: the cut report was accepted"; exit 1; fi; \
+	if ! grep -qF '$(WORST_CUT)' $(WORST_BAD_DIR)/error.txt; then echo "WORST PATHS BAD: failed, but not on the cut report"; exit 1; fi; \
+	echo "WORST PATHS BAD: the cut report was rejected (exit $$status)"
