@@ -236,7 +236,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 
 # WIRES TO REDO
-foreach net [lsort -unique $changed] {
+# By id, not by handle: a handle sorts by its heap address, which changes from run to run, and the
+# order the wires are freed in decides which freed ids the router gives the new ones.
+foreach net [lsort -unique -command {apply {{a b} { expr { [$a getId] - [$b getId] } }}} $changed] {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
