@@ -37,7 +37,7 @@ CLOCK_ARGS     ?=
 CLOCK_RUN = $(PYTHON) checks/clock/run_clock.py --flow-dir $(or $(FLOW_DIR),build/flow) $(if $(CLOCK_DB),--db $(CLOCK_DB)) \
             $(if $(CLOCK_SPEF_DIR),--spef-dir $(CLOCK_SPEF_DIR)) --ntones $(or $(NTONES),1) $(CLOCK_ARGS)
 
-.PHONY: clock-check clock-check-bad clock-check-spef-bad post-check post-check-bad
+.PHONY: clock-check clock-check-bad clock-check-spef-bad clock-check-spare-bad post-check post-check-bad
 
 clock-check:
 	$(CLOCK_RUN)
@@ -47,6 +47,10 @@ clock-check-bad:
 
 clock-check-spef-bad:
 	$(CLOCK_RUN) --damage-spef
+
+# One idle spare flop's scan enable freed: its clock pin then reaches no clock.
+clock-check-spare-bad:
+	$(CLOCK_RUN) --untie-spare
 
 # SRAM PORT TIES
 # On SRAM_NETLIST, by default the synthesized netlist, as openroad links it: clk1 and csb1 of every unused
@@ -103,3 +107,54 @@ worst-paths-bad:
 	if [ $$status -eq 0 ]; then echo "WORST PATHS BAD: the cut report was accepted"; exit 1; fi; \
 	if ! grep -qF '$(WORST_CUT)' $(WORST_BAD_DIR)/error.txt; then echo "WORST PATHS BAD: failed, but not on the cut report"; exit 1; fi; \
 	echo "WORST PATHS BAD: the cut report was rejected (exit $$status)"
+
+# SPARE FLOPS AND THE STITCHER
+# The stitcher run again on the placed database leaves idle spare flops off the chains; the -bad
+# run frees one idle spare's scan enable first and must fail.
+.PHONY: stitch-check stitch-check-bad
+
+stitch-check:
+	$(OPENROAD) -no_init -exit flow/stitch_check.tcl
+
+stitch-check-bad:
+	@mkdir -p build/checks
+	@if STITCH_FAULT=spare $(OPENROAD) -no_init -exit flow/stitch_check.tcl > build/checks/stitch_bad.log 2>&1; then \
+	  echo "the stitcher chained a spare with a free scan enable"; exit 1; \
+	fi
+	@grep -E "FAULT|FLW-0310" build/checks/stitch_bad.log
+	@echo "the stitcher refused a spare with a free scan enable, as it must"
+
+# SPARE CELLS USED BY A CHANGE
+# Cells of SPARE_FINAL against SPARE_START: a spare counts as used once any of its pins changed net.
+# A metal-only change adds, removes and moves nothing. The -bad run adds one cell to the final list.
+SPARE_START ?=
+SPARE_FINAL ?=
+SPARE_MAX   ?= 300
+SPARE_ARGS  ?=
+SPARE_OUT   ?= build/checks/spares
+SPARE_RUN = $(PYTHON) checks/spares/run_spare_use.py --start $(SPARE_START) --final $(SPARE_FINAL) --max $(SPARE_MAX) \
+            --out $(SPARE_OUT) $(SPARE_ARGS)
+
+.PHONY: spare-use-check spare-use-check-bad
+
+spare-use-check:
+	$(SPARE_RUN)
+
+spare-use-check-bad:
+	@if $(SPARE_RUN) --fault added-cell; then echo "the count passed an added cell"; exit 1; fi
+	@echo "the count failed on an added cell, as it must"
+
+# MASK LAYERS CHANGED
+# An XOR of each layer of MASK_START and MASK_FINAL. A metal-only change may touch the contacts and
+# metal up to met3, where its nets are routed.
+MASK_START  ?=
+MASK_FINAL  ?=
+MASK_EXPECT ?= mcon,met1,via,met2,via2,met3
+MASK_LOG    ?= build/checks/masks.txt
+
+.PHONY: mask-check
+
+mask-check:
+	@mkdir -p $(dir $(MASK_LOG))
+	$(PYTHON_EXE) checks/spares/mask_diff.py $(MASK_START) $(MASK_FINAL) --expect $(MASK_EXPECT) > $(MASK_LOG); \
+	  status=$$?; cat $(MASK_LOG); exit $$status

@@ -16,7 +16,7 @@ SRAM_VIEWS  := $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kb
 STAGE_SETUP := flow/load.tcl $(SDC_FILES)
 
 .PHONY: synth floorplan global-place place cts global-route route final repair flow-ci floorplan-check floorplan-check-fault \
-  place-image route-image units-image clock-image FORCE
+  place-image route-image units-image clock-image spares-image FORCE
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its inputs change, so a stage reruns on new
@@ -35,10 +35,11 @@ $(STAMP_DIR)/synth.sha: design.json $(RTL_FILES) flow/config.mk $(SDC_FILES) bui
 $(STAMP_DIR)/floorplan.sha: $(FLOW_DIR)/results/1_2_yosys.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/pdn.tcl flow/scan_replace.tcl $(STAGE_SETUP) FORCE
 	$(stamp)
-$(STAMP_DIR)/global_place.sha: $(FLOW_DIR)/2_5_scan.odb flow/global_place.tcl flow/scan_stitch.tcl \
+$(STAMP_DIR)/global_place.sha: $(FLOW_DIR)/2_5_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/spare_rules.tcl \
   $(STAGE_SETUP) FORCE
 	$(stamp)
-$(STAMP_DIR)/place.sha: $(FLOW_DIR)/3_1_global_place.odb flow/place.tcl flow/report_place.tcl \
+$(STAMP_DIR)/place.sha: $(FLOW_DIR)/3_1_global_place.odb flow/place.tcl flow/spares.tcl flow/spare_rules.tcl \
+  flow/report_place.tcl \
   $(STAGE_SETUP) FORCE
 	$(stamp)
 $(STAMP_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/cts_hold.tcl flow/cts_shift.tcl flow/cts_setup.tcl \
@@ -240,11 +241,18 @@ IMAGE_DB ?= $(BASE_DIR)/results/6_final.odb
 
 units-image: $(FLOW_DIR)/units.png
 clock-image: $(FLOW_DIR)/clock_tree.png
+spares-image: $(FLOW_DIR)/spares.png
 
 $(FLOW_DIR)/units.txt: $(IMAGE_DB) flow/image_data.py
 	$(OPENROAD) -python flow/image_data.py units $< $@
 $(FLOW_DIR)/clock_tree.txt: $(IMAGE_DB) flow/image_data.py
 	$(OPENROAD) -python flow/image_data.py clock $< $@
+
+$(FLOW_DIR)/spares.txt: $(IMAGE_DB) flow/image_data.py
+	$(OPENROAD) -python flow/image_data.py spares $< $@
+
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/spares.txt flow/unit_image.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r flow/unit_image.py -rd data=$< -rd image=$@ -rd legend=spares
 
 $(FLOW_DIR)/units.png: $(FLOW_DIR)/units.txt flow/unit_image.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r flow/unit_image.py -rd data=$< -rd image=$@
@@ -269,16 +277,19 @@ flow-ci: $(FLOW_DIR)/3_1_global_place.odb
 	@! grep -E "STA-[0-9]+\].* not found" $(FLOW_DIR)/global_place.log $(FLOW_DIR)/ci_checks.log
 	@grep -q "CI CHECKS 0 failures" $(FLOW_DIR)/ci_checks.log
 
-floorplan-check: $(FLOW_DIR)/3_1_global_place.odb
-	CHECK_ODB=$(FLOW_DIR)/3_1_global_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+floorplan-check: $(FLOW_DIR)/3_place.odb
+	CHECK_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-# The same check on a database with one SRAM turned over must fail
-floorplan-check-fault: $(FLOW_DIR)/3_1_global_place.odb
-	@if CHECK_ODB=$(FLOW_DIR)/3_1_global_place.odb CHECK_FAULT=orientation \
-	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
-	  echo "check passed a wrong orientation"; exit 1; \
-	else \
-	  echo "check failed on the wrong orientation, as it must"; \
-	fi
+# The same check on a database with one SRAM turned over, or with one idle spare flop's scan
+# enable untied, must fail.
+floorplan-check-fault: $(FLOW_DIR)/3_place.odb
+	@for fault in orientation spare; do \
+	  if CHECK_ODB=$(FLOW_DIR)/3_place.odb CHECK_FAULT=$$fault \
+	      $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/floorplan_check_$$fault.log 2>&1; then \
+	    echo "check passed the $$fault fault"; exit 1; \
+	  fi; \
+	  grep -E "^(FAULT|FAIL)" $(FLOW_DIR)/floorplan_check_$$fault.log; \
+	  echo "check failed on the $$fault fault, as it must"; \
+	done
 
 FORCE:

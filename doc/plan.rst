@@ -324,7 +324,7 @@ From the freeze on, an RTL change needs a reason from a report, a review or a fa
 Changes after the freeze
 ------------------------
 
-One change was made after the freeze, for release 1.1.
+Two changes were made after the freeze, one to the RTL for release 1.1 and one to the netlist for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +333,10 @@ One change was made after the freeze, for release 1.1.
      - Reason
    * - The sine table wrapper takes a parameter ``PORT1_USED``. Where port 1 is unused (both sine SRAMs at ``NTONES`` = 1, the second one at ``NTONES`` = 3), its ``clk1`` and ``csb1`` are tied high and its address is tied to zero.
      - Sign-off's power at tt on the workload was 61.24 mW in release 1.0, of which 48.81 mW came from the SRAMs: 30.00 mW from the 5 mW model of each SRAM and 18.81 mW from the SRAM Liberty's clock-pin energy, about 19 pJ a cycle on every clocked port whether selected or not. The two unused ports cost 3.16 mW.
+   * - Release 1.2 adds a pool of spare cells to the netlist in the flow, with no change to the RTL: two clocked scan flops beside each biquad output register before the scan stitch, and groups of spare gates and unclocked flops on a grid after placement (``doc/floorplan.rst``, Spare cells).
+     - ECO B belongs to the next stepping, which may change metal only. Without spare cells any change after tapeout needs new base layers.
 
-The clock is held high, not low, because the macro latches its select on the rising edge and opens the word line while the clock is low.
+In the first change the clock is held high, not low, because the macro latches its select on the rising edge and opens the word line while the clock is low.
 A port clock held low could leave a row of port 1 open at its power-up select, with its bit lines never precharged, under port 0's table writes.
 The unused read data is unloaded, and it is out of timing because the port has no clock, not by an exception.
 The frozen RTL stays at 54e1646 for release 1.0, and ECO A and ECO B apply to the changed wrapper unaltered.

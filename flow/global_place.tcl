@@ -94,6 +94,47 @@ foreach inst [$block getInsts] {
 }
 puts "DATA PINS $moved cells moved against the linearizer read data pins"
 
+# CLOCKED SPARE FLOPS
+# Two beside each biquad output register, on its gated clock and scan enable with data tied low,
+# so that the tree is built and balanced with them and the stitcher chains them. A flop joined
+# to a leaf after the tree would move that leaf by up to 46 ps with no clock cell to recover it.
+set spare_flop [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_1]
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+foreach channel {0 1} {
+  set outputs [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] \
+    "^u_channel$channel/u_biquad/filter_out\\\\\\\["]
+  if { [llength $outputs] != 16 } {
+    utl::error FLW 403 "u_channel$channel: [llength $outputs] biquad output register bits, 16 expected"
+  }
+  set xs {}
+  set ys {}
+  foreach name $outputs {
+    set box [[$block findInst $name] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set x [lindex [lsort -integer $xs] 8]
+  set y [lindex [lsort -integer $ys] 8]
+  set register [$block findInst [lindex $outputs 0]]
+  set clock [[$register findITerm CLK] getNet]
+  set enable [[$register findITerm SCE] getNet]
+
+  set tie [odb::dbInst_create $block $tie_master spare_ck_ch${channel}_tie]
+  set low [odb::dbNet_create $block spare_ck_ch${channel}_lo]
+  [$tie findITerm LO] connect $low
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  foreach index {0 1} {
+    set flop [odb::dbInst_create $block $spare_flop spare_ck_ch${channel}_$index]
+    [$flop findITerm CLK] connect $clock
+    [$flop findITerm SCE] connect $enable
+    [$flop findITerm D] connect $low
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
+  }
+  puts "SPARES u_channel$channel: two clocked flops on [$clock getName] beside [lindex $outputs 0]"
+}
+
 source flow/scan_stitch.tcl
 global_connect
 

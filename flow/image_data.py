@@ -6,8 +6,8 @@ import sys
 import odb
 
 mode, database, output = sys.argv[1:4]
-if mode not in ("units", "clock"):
-    sys.exit(f"unknown mode {mode}, expected units or clock")
+if mode not in ("units", "clock", "spares"):
+    sys.exit(f"unknown mode {mode}, expected units, clock or spares")
 
 CLOCK_PORT = "clk"
 CFG_ROOT = "u_clkgen/u_clock_mux/u_cell"
@@ -37,6 +37,7 @@ TOP_CELLS = [
     (r"^((input|output)\d+$|port_buffer_)", "port"),
     (r"^(place|wire|rebuffer|load_slew|clone|split|fanout|divider_loads)\d*$", "repair"),
     (r"^(clkbuf|clkload|delaybuf)", "clock_tree"),
+    (r"^spare_", "spare"),
 ]
 
 
@@ -142,6 +143,41 @@ with open(output + ".new", "w") as out:
             counts[unit] += 1
             out.write(f"cell {unit} {microns(inst.getBBox())}\n")
         print("UNITS " + ", ".join(f"{unit} {count}" for unit, count in sorted(counts.items())))
+
+    # SPARE CELLS
+    # A spare is used once an input leaves its tie or its output drives a net; a clocked spare flop
+    # once its data input leaves the tie.
+    elif mode == "spares":
+        counts = collections.Counter()
+
+        def tied_low(iterm):
+            net = iterm.getNet()
+            if net is None:
+                return False
+            for driver in net.getITerms():
+                if driver.isOutputSignal():
+                    return "__conb_" in driver.getInst().getMaster().getName() and driver.getMTerm().getName() == "LO"
+            return False
+
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            name = inst.getName()
+            if master.isBlock() or not inst.isPlaced() or SKIPPED_MASTER.search(master.getName()):
+                continue
+            if not name.startswith("spare_"):
+                kind = "tap" if GREY_MASTER.search(master.getName()) else "logic"
+            elif "__conb_" in master.getName():
+                kind = "spare_tie"
+            elif name.startswith("spare_ck_"):
+                kind = "spare_clocked" if tied_low(inst.findITerm("D")) else "spare_used"
+            else:
+                signals = [iterm for iterm in inst.getITerms()
+                           if iterm.getNet() is None or iterm.getNet().getSigType() not in ("POWER", "GROUND")]
+                free = all(tied_low(iterm) if iterm.isInputSignal() else iterm.getNet() is None for iterm in signals)
+                kind = "spare_free" if free else "spare_used"
+            counts[kind] += 1
+            out.write(f"cell {kind} {microns(inst.getBBox())}\n")
+        print("SPARES " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
 
     # CLOCK TREE BY LEVEL
     else:

@@ -48,7 +48,8 @@ proc read_timing_setup { {mode func} } {
 
 # ECO GUARD BAND
 # The two planned ECOs add logic ahead of the E5 sums and the biquad output registers, which must
-# keep 2.5 and 1.0 ns of setup slack at ss. Every repair sees that reserve as extra setup
+# keep 2.5 and 1.0 ns of setup slack at ss, and ECO B reads the biquad loop, whose state registers
+# keep 0.3 ns. Every repair sees that reserve as extra setup
 # uncertainty on those registers' clock pins (0.364 ns is the word clock's own). A pin
 # uncertainty replaces the clock's for hold too, so the hold value is set again. Reports leave it
 # out and print the reserve instead.
@@ -56,6 +57,7 @@ proc set_eco_guard_band { } {
   foreach {pattern reserve} {
     u_channel*/sum_e5*/CLK 2.5
     u_channel*/u_biquad/filter_out*/CLK 1.0
+    u_channel*/u_biquad/state_s*/CLK 0.3
   } {
     set pins [get_pins $pattern]
     set_clock_uncertainty -setup [expr { 0.364 + $reserve }] $pins

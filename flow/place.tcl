@@ -22,6 +22,8 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
+
+source flow/spares.tcl
 global_connect
 
 write_db $flow_dir/3_place.odb

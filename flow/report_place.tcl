@@ -87,10 +87,12 @@ report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 10 -
 sta::redirect_file_end
 
 # ECO RESERVE
-# Setup slack kept for the two planned ECOs: 2.5 ns into the E5 sum, 1.0 ns into the biquad output.
+# Setup slack kept for the two planned ECOs: 2.5 ns into the E5 sum, 1.0 ns into the biquad output,
+# 0.3 ns into the biquad state.
 foreach {label pattern reserve} {
   "E5 sum" u_channel*/sum_e5*/D 2.5
   "biquad output" u_channel*/u_biquad/filter_out*/D 1.0
+  "biquad state" u_channel*/u_biquad/state_s*/D 0.3
 } {
   set ends [sta::find_timing_paths -path_delay max -scenes slow -to [get_pins $pattern] \
     -group_path_count 1 -endpoint_path_count 1]

@@ -61,6 +61,7 @@ sta::redirect_file_end
 foreach {label pattern reserve} [expr { $mode eq "func" && "slow" in $corners ? {
   "E5 sum" u_channel*/sum_e5*/D 2.5
   "biquad output" u_channel*/u_biquad/filter_out*/D 1.0
+  "biquad state" u_channel*/u_biquad/state_s*/D 0.3
 } : {} }] {
   set ends [sta::find_timing_paths -path_delay max -scenes slow -to [get_pins $pattern] \
     -group_path_count 1 -endpoint_path_count 1]

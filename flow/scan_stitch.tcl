@@ -46,15 +46,27 @@ proc is_first_sync_stage { inst } {
   regexp {^u_\w*reset\w*/sync_q\\\[0\\\]} [$inst getName]
 }
 
+# Idle spares stay off the chains. Any other flop without a clock stops the stitch.
+source flow/spare_rules.tcl
 set flops {}
+set idle_spares 0
 foreach inst [$block getInsts] {
   if { [regexp {^sky130_fd_sc_hd__s(df|edf)\w+$} [[$inst getMaster] getName]] } {
+    if { [is_idle_spare_flop $inst] } {
+      incr idle_spares
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if { $clock eq "NULL" || [tie_level [$inst findITerm CLK]] ne "" } {
+      utl::error FLW 310 "scan flop [$inst getName] has no clock and is not an idle spare"
+    }
     set box [$inst getBBox]
     lappend flops [list $inst [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
       [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
   }
 }
 set flops [lsort -real -index 2 $flops]
+puts "SCAN $idle_spares idle spare flops left off the chains"
 set chain_count [llength [lsearch -all -inline [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in*}]]
 set total [llength $flops]
 

@@ -114,6 +114,43 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gat
   -skip_buffer_removal -skip_size_down -verbose
 repair_report sizing
 
+# SLEW AND LOAD BY SIZING
+# The shift-mode hold repair adds loads to scan outputs after the last slew repair, and one such
+# register output reached 1.547 ns and 106 fF at sign-off. Drivers of nets within 5% of the slew
+# limit or over a load limit take the next drive of their cell.
+set_max_transition 1.425 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set upsized {}
+foreach name [lsort -unique [lmap {- name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $violators] {
+  set name
+}]] {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if { $net eq "NULL" || [dict exists $clock_nets [$net getName]] || [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  set inst [[$net getFirstOutput] getInst]
+  if { [[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [dict exists $upsized [$inst getName]]
+       || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] - family drive] } {
+    continue
+  }
+  foreach stronger {2 4 8 12 16} {
+    if { $stronger > $drive && [[ord::get_db] findMaster $family$stronger] ne "NULL" } {
+      replace_cell [$inst getName] $family$stronger
+      dict set upsized [$inst getName] $family$stronger
+      puts "REPAIR [$inst getName] to $family$stronger for [$net getName]"
+      break
+    }
+  }
+}
+puts "REPAIR [dict size $upsized] drivers sized up for slew and load"
+repair_report "slew sizing"
+
 dict for {name net} $clock_nets {
   $net setDoNotTouch 0
   foreach iterm [$net getITerms] {

@@ -20,8 +20,21 @@ UNITS = [
     ("port", 0x393b79, "port buffers"),
     ("tap", 0xe0e0e0, "taps and antenna diodes"),
     ("other", 0x7f7f7f, "other"),
+    ("spare", 0x6a3d9a, "spare cells"),
 ]
-SMALL = {"repair", "port", "hold", "clocks", "clock_tree", "other"}
+SMALL = {"repair", "port", "hold", "clocks", "clock_tree", "other", "spare"}
+
+# The spare pool over the placed cells
+if globals().get("legend") == "spares":
+    UNITS = [
+        ("logic", 0xd9d9d9, "placed cells"),
+        ("tap", 0xf0f0f0, "taps and antenna diodes"),
+        ("spare_tie", 0x000000, "spare group tie cells"),
+        ("spare_free", 0x1f77b4, "free spare cells"),
+        ("spare_clocked", 0x2ca02c, "free clocked spare flops"),
+        ("spare_used", 0xd62728, "spare cells in use"),
+    ]
+    SMALL = {"spare_tie", "spare_free", "spare_clocked", "spare_used"}
 MIN_SIZE = 2.5
 WIDTH = int(globals().get("width", 1200))
 MARGIN = 12

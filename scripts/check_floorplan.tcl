@@ -181,20 +181,44 @@ foreach bterm [$block getBTerms] {
 }
 check [expr { [llength $misplaced] == 0 }] "pin sides and layer ([llength $misplaced] misplaced: [lrange $misplaced 0 5])"
 
+# Deliberately wrong input: one idle spare flop with its scan enable untied
+source flow/spare_rules.tcl
+if { [info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "spare" } {
+  foreach inst [$block getInsts] {
+    if { [string match *sdfxtp* [[$inst getMaster] getName]] && [is_idle_spare_flop $inst] } {
+      [[$inst findITerm SCE] getNet] setDoNotTouch 0
+      [$inst findITerm SCE] disconnect
+      puts "FAULT scan enable of [$inst getName] left open"
+      break
+    }
+  }
+}
+
 # SCAN CHAINS
 # Eight chains from scan_in to scan_out through SCD and Q, equal within one flop, covering every
-# flop, none ending on a synchronizer's first stage.
+# flop but the idle spares, none ending on a synchronizer's first stage.
 set flops {}
 set plain 0
+set idle_spares 0
+set unclocked {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [regexp {^sky130_fd_sc_hd__s(df|edf)} $master] } {
+    if { [is_idle_spare_flop $inst] } {
+      incr idle_spares
+      continue
+    }
     dict set flops [$inst getName] 0
+    if { [[$inst findITerm CLK] getNet] eq "NULL" || [tie_level [$inst findITerm CLK]] ne "" } {
+      lappend unclocked [$inst getName]
+    }
   } elseif { [regexp {^sky130_fd_sc_hd__(df|edf)} $master] } {
     incr plain
   }
 }
 check [expr { $plain == 0 }] "$plain flops without a scan twin"
+check [expr { [llength $unclocked] == 0 }] \
+  "[llength $unclocked] flops without a clock but the $idle_spares idle spares ([lrange $unclocked 0 3])"
 
 proc reaches_port { net port } {
   if { [$port getNet] eq $net } {
@@ -269,9 +293,10 @@ check [expr { $missing == 0 }] "$missing scan flops on no chain or on two"
 check [expr { [llength $bad_ends] == 0 }] "no chain ends on a synchronizer first stage ($bad_ends)"
 
 # ROUTING LAYERS
-# Signals stop at met4: the flow's settings say so and nothing but supply is drawn on met5.
+# Signals stop at met4: the flow's settings say so and nothing but supply is drawn on met5. The
+# ECO stages route lower still.
 set settings_ok 1
-foreach script [glob flow/*.tcl] {
+foreach script [lsearch -all -inline -not [glob flow/*.tcl] flow/eco_*] {
   set file [open $script]
   foreach line [split [read $file] "\n"] {
     if { [regexp {set_routing_layers.*-signal\s+(\S+)} $line -> layers] && $layers ne "met1-met4" } {

@@ -15,6 +15,21 @@ foreach master {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x102
 }
 read_db $db_file
 
+# IDLE SPARE FLOPS
+# Clock, data, scan input and scan enable tied low: no sink. CLOCK_FAULT=spare frees one's scan
+# enable, which must then fail as an unclocked register.
+source flow/spare_rules.tcl
+if { $::env(CLOCK_FAULT) eq "spare" } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match *sdfxtp* [[$inst getMaster] getName]] && [is_idle_spare_flop $inst] } {
+      [[$inst findITerm SCE] getNet] setDoNotTouch 0
+      [$inst findITerm SCE] disconnect
+      puts "CLOCKTREE fault scan enable of [$inst getName] left open"
+      break
+    }
+  }
+}
+
 # CONSTRAINTS AND PARASITICS
 if { $tree_built } {
   set ::clock_tree_built 1
@@ -112,6 +127,7 @@ foreach clock [all_clocks] {
 # Clock arrival of the active edge, midway between the early and the late derate
 set sinks {}
 set unclocked 0
+set idle_spares 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set inst [$pin instance]
@@ -120,6 +136,10 @@ foreach pin [all_registers -clock_pins] {
   }
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if { [llength $clocks] == 0 && [string match sky130_sram_* [get_property $inst ref_name]] } {
+    continue
+  }
+  if { [llength $clocks] == 0 && [is_idle_spare_flop [sta::sta_to_db_inst $inst]] } {
+    incr idle_spares
     continue
   }
   if { [llength $clocks] == 0 } {
@@ -141,6 +161,7 @@ foreach pin [all_registers -clock_pins] {
   lappend sinks [list $kind [lindex $clocks 0] $name [expr { ($early + $late) / 2 }]]
 }
 puts "CLOCKTREE sinks [llength $sinks] unclocked $unclocked"
+puts "CLOCKTREE idle spare flops $idle_spares"
 
 # SRAM CLOCK PINS
 # A port that is not used has its clock pin held high by a tie cell. Every SRAM clock pin that no clock

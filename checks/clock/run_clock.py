@@ -154,7 +154,8 @@ def session(args, database, mode, corner, out):
     spef, note = args.spefs[corner]
     env = dict(os.environ, CLOCK_DB=str(database), CLOCK_MODE=mode, CLOCK_CORNER=corner,
                CLOCK_SPEF=str(spef or ""), CLOCK_TREE_BUILT="1" if args.tree else "0",
-               CLOCK_THREADS=str(args.threads), CLOCK_SLEW_MAX=str(args.slew_max))
+               CLOCK_THREADS=str(args.threads), CLOCK_SLEW_MAX=str(args.slew_max),
+               CLOCK_FAULT="spare" if args.untie_spare else "")
     log = out / f"{mode}_{corner}.log"
     result, error = run(["openroad", "-no_init", "-exit", str(HERE / "clock_tree.tcl")], log, args.timeout, env)
     label = f"{mode}/{corner}"
@@ -322,6 +323,7 @@ def main():
     parser.add_argument("--weaken", action="store_true", help="swap the clock buffer with most sinks for a clkbuf_1 first")
     parser.add_argument("--spef-dir", type=Path, help="directory holding one SPEF a corner; default sign-off's, then the flow's")
     parser.add_argument("--damage-spef", action="store_true", help="rename one clock net and drop another in a copy of the SPEF")
+    parser.add_argument("--untie-spare", action="store_true", help="free the scan enable of one idle spare flop first")
     parser.add_argument("--skew-max", type=float, default=0.25)
     parser.add_argument("--offset-max", type=float, default=0.30)
     parser.add_argument("--slew-max", type=float, default=0.5)
@@ -355,7 +357,8 @@ def main():
             fail(f"missing build/views/lib/{lib}.lib")
     if args.spef_dir and not args.spef_dir.is_dir():
         fail(f"missing SPEF directory {args.spef_dir}")
-    out = Path(args.out) / ("weak" if args.weaken else "spef_bad" if args.damage_spef else "check")
+    out = Path(args.out) / ("weak" if args.weaken else "spef_bad" if args.damage_spef
+                            else "spare_bad" if args.untie_spare else "check")
     out.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
 

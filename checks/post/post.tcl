@@ -59,7 +59,7 @@ puts [format "POST utilization %.2f core %.0f" [expr { 100 * $used / $core_area 
 
 # ECO RESERVES
 # Worst setup slack at the data pins of each channel's reserve registers
-foreach {label pattern} {e5_sum sum_e5*/D biquad_out u_biquad/filter_out*/D} {
+foreach {label pattern} {e5_sum sum_e5*/D biquad_out u_biquad/filter_out*/D biquad_state u_biquad/state_s*/D} {
   foreach channel {0 1} {
     set pins [get_pins -quiet u_channel$channel/$pattern]
     if { [llength $pins] == 0 } {

@@ -18,7 +18,7 @@ PATTERNS = {
     "session": re.compile(r"session func slow (propagated|ideal)"),
     "area": re.compile(rf"area (cells|taps|macros|spacers) (\d+) ({NUMBER})"),
     "utilization": re.compile(rf"utilization ({NUMBER}) core ({NUMBER})"),
-    "reserve": re.compile(rf"reserve (e5_sum|biquad_out) (u_channel\d) pins (\d+) slack ({NUMBER}|none)(?: (\S+))?"),
+    "reserve": re.compile(rf"reserve (e5_sum|biquad_out|biquad_state) (u_channel\d) pins (\d+) slack ({NUMBER}|none)(?: (\S+))?"),
     "region": re.compile(rf"region (u_channel\d) cells (\d+)(?: box ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER}))?"),
     "density": re.compile(rf"density (u_channel\d) windows (\d+) skipped (\d+) max ({NUMBER}) at (.*)"),
     "end": re.compile(r"end"),
@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--pre-tree", action="store_true", help="3_place.odb with ideal clocks, for parsing only")
     parser.add_argument("--e5-reserve", type=float, default=2.5)
     parser.add_argument("--biquad-reserve", type=float, default=1.0)
+    parser.add_argument("--state-reserve", type=float, default=0.3)
     parser.add_argument("--density-max", type=float, default=65.0)
     parser.add_argument("--util-max", type=float, default=62.0)
     parser.add_argument("--window", type=float, default=100.0)
@@ -110,7 +111,7 @@ def main():
     if not verdict:
         failures.append(f"utilization {utilization:.1f}% over {args.util_max:.0f}%")
 
-    targets = {"e5_sum": args.e5_reserve, "biquad_out": args.biquad_reserve}
+    targets = {"e5_sum": args.e5_reserve, "biquad_out": args.biquad_reserve, "biquad_state": args.state_reserve}
     print("POST ECO reserves   group        channel     pins   slack  target")
     for label, channel, pins, slack, pin in found["reserve"]:
         if slack == "none":
@@ -122,8 +123,8 @@ def main():
               f"{'ok' if verdict else 'MISSED'}  {pin}")
         if not verdict:
             failures.append(f"{label} reserve {float(slack):.3f} ns in {channel} at {pin}, target {targets[label]:.2f}")
-    if len(found["reserve"]) != 4:
-        failures.append(f"{len(found['reserve'])} reserve groups reported, 4 expected")
+    if len(found["reserve"]) != 6:
+        failures.append(f"{len(found['reserve'])} reserve groups reported, 6 expected")
 
     regions = {entry[0]: entry for entry in found["region"]}
     for channel, windows, skipped, density, box in found["density"]:
