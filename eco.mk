@@ -40,17 +40,18 @@ build/eco_ab/stamps/src.done: build/eco_ab/stamps/src.sha
 	$(call eco_source,build/eco_ab,$(ECO_AB_PATCHES))
 
 # ECO DATABASES
-# Each change is synthesized in its copy by the same flow, compared with the database it patches by
-# scripts/eco_netlist.py, and applied to that database by flow/eco_apply.tcl with sign-off's
-# parasitics of it. flow/eco_repair.tcl then sizes and buffers the changed nets on extracted
-# parasitics of the routed result. A runs on the repaired base, B on the result of A.
+# Each change is synthesized in its copy by the same flow and compared with the database it patches
+# by scripts/eco_netlist.py. A is applied to the base by flow/eco_apply.tcl with sign-off's
+# parasitics of it, and flow/eco_repair.tcl then sizes and buffers the changed nets on extracted
+# parasitics of the routed result. B is made on the result of A the same way, and once more from
+# the base's spare cells alone as a metal-only change (doc/eco.rst, Metal-only changes).
 ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
   $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8,build/views/lib/$(macro).lib)
 
 .PHONY: eco-a eco-ab
 
-# $(1) change, $(2) its database folder, $(3) the folder of the database it patches, $(4) that one's chains
-define eco_database
+# $(1) change, $(2) the folder of its synthesis, $(3) the folder of the database it patches
+define eco_patch
 $(2)/results/1_synth.v: build/$(1)/stamps/src.done
 	$$(MAKE) -C build/$(1)/src synth FLOW_DIR=build/flow NTONES=$$(NTONES)
 
@@ -66,7 +67,11 @@ build/$(1)/patch.tcl: $(2)/results/1_synth.v build/$(1)/hand.v scripts/eco_netli
 build/$(1)/parasitics.done: $(3)/results/6_final.odb
 	$$(SIGNOFF) run signoff/jig.toml -j $$(THREADS) -D flow=$(3) --only parasitics --out build/$(1)/start_signoff
 	touch $$@
+endef
 
+# An ordinary change: new cells placed beside their nets, routed by the ECO router, then repaired.
+# $(4) the chains of the database it patches
+define eco_ordinary
 $(2)/results/5_2_route.odb: build/$(1)/patch.tcl build/$(1)/parasitics.done flow/eco_apply.tcl eco/$(subst eco_ab,eco_b,$(1)).tcl $$(STAGE_SETUP)
 	mkdir -p $(2)/results
 	ECO_START=$(3)/results/6_final.odb ECO_PATCH=build/$(1)/patch.tcl ECO_SETUP=eco/$(subst eco_ab,eco_b,$(1)).tcl \
@@ -81,8 +86,40 @@ $(2)/results/6_final.gds: $(2)/results/6_final.odb
 	$$(call stream_gds,$(2))
 endef
 
-$(eval $(call eco_database,eco_a,build/eco_a/work/flow,$(BASE_DIR),$(FLOW_DIR)/scan_chains.txt))
-$(eval $(call eco_database,eco_ab,build/eco_ab/work/flow,build/eco_a/work/flow,build/eco_a/work/flow/scan_chains.txt))
+# A metal-only change: the patch is folded onto free spare cells, and only the changed nets are
+# routed, on met1 to met3, with every other wire, the fill and the placement held.
+define eco_metal
+$(2)/blocked_spares.txt: $(3)/results/6_final.odb flow/eco_spare_access.py
+	mkdir -p $(2)
+	$$(PYTHON) flow/eco_spare_access.py $$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(3)/results/6_final.def $$@
 
+$(2)/eco_spares.odb: build/$(1)/patch.tcl build/$(1)/parasitics.done flow/eco_spare_apply.tcl flow/spare_rules.tcl \
+  $(2)/blocked_spares.txt eco/$(subst eco_ab,eco_b,$(1)).tcl $$(STAGE_SETUP)
+	mkdir -p $(2)/results
+	ECO_START=$(3)/results/6_final.odb ECO_PATCH=build/$(1)/patch.tcl ECO_SETUP=eco/$(subst eco_ab,eco_b,$(1)).tcl \
+	  ECO_SPEF_DIR=build/$(1)/start_signoff/parasitics ECO_CHAINS=$(4) ECO_BLOCKED=$(2)/blocked_spares.txt \
+	  FLOW_DIR=$(2) THREADS=$$(THREADS) \
+	  $$(OPENROAD) -no_init -log $(2)/eco_spare_apply.log -exit flow/eco_spare_apply.tcl
+
+$(2)/results/6_final.odb: $(2)/eco_spares.odb flow/eco_metal_route.tcl $$(wildcard flow/eco_metal_compare.py)
+	ECO_METAL_DB=$(2)/eco_spares.odb ECO_METAL_NETS=$(2)/eco_nets.txt ECO_METAL_OUT=$(2) THREADS=$$(THREADS) \
+	  $$(OPENROAD) -no_init -log $(2)/eco_metal_route.log -exit flow/eco_metal_route.tcl
+
+$(2)/results/6_final.gds: $(2)/results/6_final.odb $(2)/results/1_synth.v
+	$$(call stream_gds,$(2))
+endef
+
+$(eval $(call eco_patch,eco_a,build/eco_a/work/flow,$(BASE_DIR)))
+$(eval $(call eco_ordinary,eco_a,build/eco_a/work/flow,$(BASE_DIR),$(FLOW_DIR)/scan_chains.txt))
+$(eval $(call eco_patch,eco_ab,build/eco_ab/work/flow,build/eco_a/work/flow))
+$(eval $(call eco_ordinary,eco_ab,build/eco_ab/work/flow,build/eco_a/work/flow,build/eco_a/work/flow/scan_chains.txt))
+$(eval $(call eco_metal,eco_ab,build/eco_ab/work/metal,build/eco_a/work/flow,build/eco_a/work/flow/scan_chains.txt))
+
+build/eco_ab/work/metal/results/1_synth.v: build/eco_ab/work/flow/results/1_synth.v
+	mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: eco-ab-metal
 eco-a: build/eco_a/work/flow/results/6_final.gds
 eco-ab: build/eco_ab/work/flow/results/6_final.gds
+eco-ab-metal: build/eco_ab/work/metal/results/6_final.gds

@@ -733,6 +733,7 @@ def flatten(path, cells, top):
 # Clock gates and the clones that the clock tree script gives them per leaf (..._leaf_N, ..._split_N)
 GATE_CELL = re.compile(r"__s?dlclkp_\d+$")
 GATE_CLONE = re.compile(r"^(.*/u_cell)_(?:leaf|split)_\S+$")
+SPARE_PREFIX = "spare_"
 
 class Design:
     def __init__(self, netlist, ignored_outputs, label):
@@ -762,9 +763,18 @@ class Design:
             drive(net, ("pi", name))
             self.boundary[("pi", name)] = net
         self.gate_clones = []
+        self.spares = []
         gate_names = {instance.name for instance in netlist.instances if GATE_CELL.search(instance.cell.name)}
         for index, instance in enumerate(netlist.instances):
             cell = instance.cell
+            # Spare cells of the base have their inputs tied and feed nothing but, for the clocked
+            # spare flops, the next scan input, so they stay out of the comparison.
+            if instance.name.startswith(SPARE_PREFIX):
+                self.spares.append(index)
+                self.ignored.append(index)
+                for net in instance.conns.values():
+                    self.passive[net].append(index)
+                continue
             # A clock gate cloned by the tree script for one leaf has its original's enables and feeds only
             # clock pins, so it stays out of the comparison, as the original stands for it.
             clone = GATE_CLONE.match(instance.name)
@@ -2160,7 +2170,7 @@ def main():
     step(f"Liberty: {len(cells)} cells")
     base = Design(flatten(args.base, cells, args.top), ignored, "base")
     step(f"base: {len(base.netlist.instances)} cells, {len(base.sequential)} registers and macros, {len(base.sinks)} sinks, "
-         f"{len(base.gate_clones)} clock gate clones left out")
+         f"{len(base.gate_clones)} clock gate clones and {len(base.spares)} spare cells left out")
     new = Design(flatten(args.new, cells, args.top), ignored, "new")
     step(f"new: {len(new.netlist.instances)} cells, {len(new.sequential)} registers and macros, {len(new.sinks)} sinks")
     for name, design in (("base", base), ("new", new)):
