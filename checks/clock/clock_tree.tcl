@@ -161,7 +161,7 @@ foreach pin [all_registers -clock_pins] {
   lappend sinks [list $kind [lindex $clocks 0] $name [expr { ($early + $late) / 2 }]]
 }
 puts "CLOCKTREE sinks [llength $sinks] unclocked $unclocked"
-puts "CLOCKTREE idle spare flops $idle_spares"
+puts "CLOCKTREE idle $idle_spares"
 
 # SRAM CLOCK PINS
 # A port that is not used has its clock pin held high by a tie cell. Every SRAM clock pin that no clock

@@ -114,6 +114,8 @@ PATTERNS = {
     "session": re.compile(r"session (\w+) (\w+) (\S+) (propagated|ideal)"),
     "sinks": re.compile(rf"sinks (\d+) unclocked (\d+)"),
     "unclocked": re.compile(r"unclocked (\S+)"),
+    "idle": re.compile(r"idle (\d+)"),
+    "fault": re.compile(r"fault (.*)"),
     "buffers": re.compile(r"buffers (\d+)"),
     "clock": re.compile(rf"clock (\S+) registers (\d+) min ({NUMBER}) mean ({NUMBER}) max ({NUMBER}) skew ({NUMBER})"),
     "extremes": re.compile(r"extremes (\S+) (\S+) (\S+)"),
@@ -128,7 +130,7 @@ PATTERNS = {
     "slewover": re.compile(rf"slewover (\d+) limit ({NUMBER})"),
     "end": re.compile(r"end"),
 }
-REQUIRED = ("parasitics", "session", "sinks", "srammacros", "buffers", "clock", "slewpins", "slew", "slewover", "end")
+REQUIRED = ("parasitics", "session", "sinks", "idle", "srammacros", "buffers", "clock", "slewpins", "slew", "slewover", "end")
 
 
 def parse(lines, label):
@@ -235,6 +237,9 @@ def judge(args, mode, corner, found):
     else:
         lines.append("  parasitics: estimated from placement, no SPEF read")
     sinks, unclocked = map(int, found["sinks"][0])
+    for (fault,) in found["fault"]:
+        lines.append(f"  deliberate fault: {fault}")
+    lines.append(f"  register clock pins {sinks}, idle spare flops left out {found['idle'][0][0]}, unclocked {unclocked}")
     if unclocked:
         failures.append(f"{unclocked} register clock pins reach no clock")
     if args.tree and buffers < 2:
