@@ -110,7 +110,15 @@ set pads {}
 set planned {}
 foreach clock {clk cfg_clk} {
   set sinks [sink_times $clock]
-  summary routed $clock $sinks
+  set mean [summary routed $clock $sinks]
+
+  # A tree already within 0.22 ns keeps its routed delays: pads there only add insertion delay and
+  # clock power (they took cfg_clk from 3.180 to 3.201 ns on the first base with spare cells).
+  set times [lmap sink $sinks { lindex $sink 1 }]
+  if { [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] <= 0.22 } {
+    dict set planned $clock $mean
+    continue
+  }
 
   # latest sink below every tree cell, and each cell's height
   set latest {}

@@ -56,6 +56,11 @@ def main():
     print(f"SPARES start {args.start}: {len(start_cells)} cells, {len(spares)} spare cells")
     print(f"SPARES final {args.final}: {len(final_cells)} cells")
     print(f"SPARES cells added {len(added)}, removed {len(removed)}, moved or resized {len(changed)}")
+    if args.cells_added:
+        # An ordinary change places and fills again; only the spares must stay as they were.
+        removed = [name for name in removed if name.startswith("spare_")]
+        changed = [name for name in changed if name.startswith("spare_")]
+        print(f"SPARES spare cells removed {len(removed)}, moved or resized {len(changed)}")
     if removed or changed:
         failures.append(f"{len(removed)} cells removed and {len(changed)} moved or resized ({(removed + changed)[:4]})")
     if added and not args.cells_added:

@@ -56,8 +56,9 @@ for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock() or not inst.isPlaced() or re.search(r"__(fill|decap)_", master.getName()):
         continue
-    placed += 1
     name = inst.getName()
+    if not PHYSICAL.search(master.getName()):
+        placed += 1
     if name.startswith("spare_"):
         spares.append(inst)
     elif not PHYSICAL.search(master.getName()):
@@ -105,7 +106,7 @@ total_cells = sum(entry[0] for entry in by_cell.values())
 total_area = sum(entry[1] for entry in by_cell.values())
 print(f"POOL database {database}")
 print(f"POOL {total_cells} spare cells with ties, {total_area:.0f} um2: {100 * total_cells / placed:.1f}% of "
-      f"{placed} placed cells, {100 * total_area / core_area:.2f}% of the core")
+      f"{placed} placed cells without taps and diodes, {100 * total_area / core_area:.2f}% of the core")
 print("POOL by group kind: groups, cells, area um2")
 for kind in ("general", "fill-in", "dense", "island", "loop", "clocked"):
     groups, cells, area = by_kind[kind]
