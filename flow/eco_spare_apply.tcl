@@ -63,7 +63,7 @@ proc spare_free { inst } {
   return 1
 }
 # The held wiring stays, so spares with a pin under another net's met1 (flow/eco_spare_access.py)
-# are left out: the router left shorts at such pins.
+# count as 50 um further away: the router left shorts at such pins.
 set blocked {}
 set stream [open $::env(ECO_BLOCKED)]
 foreach line [split [string trim [read $stream]] \n] {
@@ -74,8 +74,7 @@ foreach line [split [string trim [read $stream]] \n] {
 close $stream
 set free {}
 foreach inst [$block getInsts] {
-  if { [is_spare $inst] && ![string match *__conb_* [[$inst getMaster] getName]] && [spare_free $inst]
-       && ![dict exists $blocked [$inst getName]] } {
+  if { [is_spare $inst] && ![string match *__conb_* [[$inst getMaster] getName]] && [spare_free $inst] } {
     dict lappend free [[$inst getMaster] getName] $inst
   }
 }
@@ -83,7 +82,7 @@ set free_count 0
 dict for {master insts} $free {
   incr free_count [llength $insts]
 }
-puts "ECO SPARES $free_count free spare cells in the start database, [dict size $blocked] left out for pin access"
+puts "ECO SPARES $free_count free spare cells in the start database, [dict size $blocked] of them with a pin under held met1"
 set start_free $free
 
 # NETLIST PATCH
@@ -269,6 +268,9 @@ proc nearest { pool x y } {
   foreach spare $pool {
     lassign [$spare getLocation] sx sy
     set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+    if { [dict exists $::blocked [$spare getName]] } {
+      set distance [expr { $distance + 50 * $::dbu }]
+    }
     if { $distance < $best_distance } {
       set best_distance $distance
       set best $spare
@@ -285,11 +287,15 @@ foreach inst $new_cells {
     if { ![regexp {^u_channel(\d)/} [$inst getName] - channel] } {
       error "new register [$inst getName] belongs to no channel"
     }
+    # The clocked spares stand where the register's leaf is, so the pin-access filter does not
+    # apply to them.
     set spare [$block findInst spare_ck_ch${channel}_0]
-    if { $spare eq "NULL" || [lsearch -exact [candidates [[$spare getMaster] getName]] $spare] < 0 } {
+    if { $spare eq "NULL" || ![spare_free $spare] } {
       error "no free clocked spare for [$inst getName]"
     }
-    take $spare
+    if { [lsearch -exact [candidates [[$spare getMaster] getName]] $spare] >= 0 } {
+      take $spare
+    }
     dict set assigned [$inst getName] $spare
   } else {
     lappend gates [list $inst [llength [candidates $master]]]
@@ -450,7 +456,7 @@ foreach cone $cones {
       set options {}
       foreach spare [candidates $master] {
         lassign [$spare getLocation] sx sy
-        if { abs($sx - $anchor_x) + abs($sy - $anchor_y) <= $reach } {
+        if { abs($sx - $anchor_x) + abs($sy - $anchor_y) <= $reach && ![dict exists $blocked [$spare getName]] } {
           lappend options [list $spare ""]
         }
       }
