@@ -104,8 +104,8 @@ signoff: base eco-a eco-ab
 	own() { name=$$1; shift; if "$$@"; then :; elif grep -q "^$$name " signoff/pending; then open="$$open $$name"; \
 	  else failed="$$failed $$name"; fi; }; \
 	own eco-ab-metal $(MAKE) eco-ab-metal; \
-	(cd build/eco_ab/src && $(SIGNOFF) run signoff/jig_eco_ab_metal.toml -j $(THREADS) -D flow=build/metal \
-	  -D start=$(abspath $(ECO_A_DIR)) --out build/signoff/jig_eco_ab_metal) || failed="$$failed jig_eco_ab_metal"; \
+	own jig_eco_ab_metal sh -c 'cd build/eco_ab/src && $(SIGNOFF) run signoff/jig_eco_ab_metal.toml -j $(THREADS) \
+	  -D flow=build/metal -D start=$(abspath $(ECO_A_DIR)) --out build/signoff/jig_eco_ab_metal'; \
 	own scan-sim_eco_ab_metal $(MAKE) scan-sim FLOW_DIR=$(ECO_AB_METAL_DIR) SCAN_NETLIST=$(ECO_AB_METAL_DIR)/results/6_final.v \
 	  SCAN_OUT=build/checks/scan_eco_ab_metal; \
 	own clock-check_eco_ab_metal $(MAKE) clock-check CLOCK_DB=$(ECO_AB_METAL_DIR)/results/6_final.odb \

@@ -264,7 +264,7 @@ foreach inst $new_registers {
 }
 
 # SCAN CHAINS
-# A new register goes into the chain right ahead of the nearest chain flop.
+# A new register goes into a chain right ahead of the nearest chain flop.
 set chains {}
 set chain_file [open $::env(ECO_CHAINS)]
 set order {}
@@ -281,12 +281,18 @@ while { [gets $chain_file line] >= 0 } {
   }
 }
 close $chain_file
+# Only the shortest chains take a new register, so the chains stay within one flop of each other
+# (the clocked spares of the base made half of them a flop longer).
 foreach inst $new_registers {
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 1e18
+  set shortest [tcl::mathfunc::min {*}[lmap chain $order { llength [lindex [dict get $chains $chain] 1] }]]
   foreach chain $order {
     set members [lindex [dict get $chains $chain] 1]
+    if { [llength $members] > $shortest } {
+      continue
+    }
     for { set position 0 } { $position < [llength $members] } { incr position } {
       set member [$block findInst [lindex $members $position]]
       if { $member eq "NULL" } {

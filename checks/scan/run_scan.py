@@ -57,6 +57,17 @@ def scan_flops(text):
     return [name.replace("\\", "") for name in names]
 
 
+def idle_spares(text):
+    """Spare flops with clock, data, scan input and scan enable all on a tie cell's low output."""
+    low = set(re.findall(r"sky130_fd_sc_hd__conb_1\s+\\?\S+\s+\([^;]*?\.LO\(\s*\\?(\S+?)\s*\)", text, re.S))
+    idle = []
+    for name, body in re.findall(rf"^\s*{SCAN_CELL}\s+\\?(spare_\S+)\s+\(([^;]*)\);", text, re.M):
+        pins = dict(re.findall(r"\.(\w+)\(\s*\\?(\S+?)\s*\)", body))
+        if all(pins.get(pin) in low for pin in ("CLK", "D", "SCD", "SCE")):
+            idle.append(name)
+    return idle
+
+
 def cut_scan_input(text, name):
     header = re.search(rf"^\s*{SCAN_CELL}\s+{re.escape(chr(92) + name)}\s+\(", text, re.M)
     if header is None:
@@ -123,7 +134,9 @@ def main():
     if int(width.group(1)) + 1 != len(chains):
         fail(f"scan_in has {int(width.group(1)) + 1} bits and {chain_file} lists {len(chains)} chains")
 
-    flops = scan_flops(text)
+    idle = set(idle_spares(text))
+    flops = [name for name in scan_flops(text) if name not in idle]
+    print(f"SCAN {len(idle)} idle spare flops left out (clock, data, scan input and scan enable tied low)")
     listed = [name for chain in chains for name in chain["flops"]]
     if len(set(listed)) != len(listed):
         fail(f"{chain_file} lists a flop twice")
