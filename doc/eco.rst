@@ -5,6 +5,8 @@ Waiuku-JIG ECO procedure
 ECO A (dither) and ECO B (rounding of the biquad output) are specified in the block specification, section "Engineering change orders".
 Both are made on the routed base database after RTL freeze, and the frozen RTL, flow scripts and base database stay as they are.
 ECO A patches the repaired base, and ECO B patches the result of ECO A.
+From release 1.2, ECO B is also built as a metal-only change from the spare cells of the base, as the next stepping after tapeout would be (section "Metal-only changes").
+The ordinary ECO B stays the hand-off until the metal-only one passes sign-off and every own check.
 
 Sources
 =======
@@ -72,5 +74,35 @@ Each net that touches a new cell and is over its capacitance limit or 1.2 ns of 
 
 Only that round's cells are legalized and routed again, and rounds repeat until no changed net is over. Antennas and fill follow, and the stage stops with an error if a changed net is still over.
 
-The sign-off configurations ``signoff/jig_eco_a.toml`` and ``signoff/jig_eco_ab.toml`` take the base configuration and its limits, and add a ``[frozen]`` table against the start database (ports, pins, pin order, outline, clock tree and placement, with the new registers excepted) and goals of at most 300 added cells and no moved start cell.
-They run inside the patched copies.
+The sign-off configuration ``signoff/jig_eco_a.toml`` takes the base configuration and its limits, and adds a ``[frozen]`` table against the start database (ports, pins, pin order, outline, clock tree and placement, with the new registers excepted) and goals of at most 300 added cells and no moved start cell.
+It runs inside the patched copy.
+ECO A takes no spare cell. The spare count (``make spare-use-check`` with ``SPARE_MAX=0``) compares every spare's connections, place and cell between the base and ECO A, and fails on any change.
+
+Metal-only changes
+==================
+
+A stepping after tapeout keeps the base layers, so a change there can only rewire the spare cells that the base holds (``doc/floorplan.rst``, Spare cells).
+ECO B is built this way on base plus A, and the next change can follow the same steps.
+
+* The patched copy is synthesized and the netlist patch is computed exactly as for an ordinary change (section "Netlist patch").
+* ``flow/eco_spare_apply.tcl`` applies the hand edits and the patch to the start database, finds each new cell's place as in an ordinary change, and then folds each new cell onto a free spare: the nearest spare of the same cell, or of the same function at another drive, scarce cells first, with four sweeps that move a gate to a nearer spare once its neighbours have theirs.
+  A spare is free while all its inputs are tied low and its output is open.
+* Each connected cone of the netlist patch is then gathered on the spares nearest its biquad's loop island and improved by moves and swaps that shorten its nets. Placed gate by gate, a ``round_up`` cone of some 14 levels hopped between groups at every level and missed setup by 4.36 ns.
+* ``flow/eco_spare_access.py`` reads the start DEF and marks spares with a signal pin under another net's met1, where no contact may fit beside the held wiring; such a spare counts as 50 um further away.
+  The spare's tie connections are cut, the new cell's nets are joined to its pins, and the new cell is removed again.
+* A new register takes the clocked spare flop of its channel (``spare_ck_ch0_0``, ``spare_ck_ch1_0``), which stands on the leaf of the biquad output register behind the same gate and already sits in a scan chain.
+  The register's loads join that flop's output net, so no clock sink is added and the scan order stays.
+* The stage fails if any cell was added, removed, moved or resized, and writes the changed nets (every net whose pins changed, the spare groups' tie nets included) with their wiring removed.
+* ``flow/eco_metal_route.tcl`` routes only those nets on met1 to met3.
+  OpenROAD's ECO router moves neighbouring wires and clock trunks even where they are fixed, so the routing runs in a scratch session read from the DEF, in which every other net is made special wiring with its routed shapes as special boxes.
+  The new wiring is then copied onto the changed nets of the original database, and the stage proves that every other net's wiring, the components and the special nets are unchanged by comparing the DEF of its input and output (``flow/eco_metal_compare.py``).
+  It fails on a routing violation, an antenna violation on a changed net, or a changed net with a shape on met4 or above.
+
+Sign-off holds the change to base layers by ``[frozen]`` in ``signoff/jig_eco_ab_metal.toml`` (run in the ECO B copy with ``-D flow=build/metal``): base layers, ports, pins, pin order, outline and clock tree with no exception, met4, via3, met5 and via4 unchanged, and goals of no cell added, removed, resized or moved.
+Sign-off's added-cell figure is zero by construction, so ``make spare-use-check`` counts the spare cells that the change took, at most 300, and fails on any added, removed or moved cell (its bad run adds one cell to the final list).
+``make mask-check`` takes an XOR of every mask layer of the start and final GDS and names the layers that changed; it fails on a change below the contacts or above met3.
+
+Timing and slew may be mended only with spare buffers, inverters and delay cells, and antennas with spare diodes or by routing; the flow has no such repair yet.
+``runs/spares_1_2.rst`` records the attempts so far and what limits them.
+
+The [frozen] check compares the mask layer sets; ``make mask-check`` on release 1.1's ordinary ECO B against its ECO A (``runs/reports/masks_release_1_1_eco_ab.txt``) shows why a metal-only flow is needed: diff, poly, licon1, li1, the contacts and every metal up to met4 changed.

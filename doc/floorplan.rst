@@ -426,6 +426,61 @@ The worst clock-path slew on the tree is 0.435 ns at ss, at the top buffer's inp
 Sign-off puts the clock network at 4.51 mW at tt on the workload.
 The tree has 429 clock cells on the paths to its sinks (474 in release 1.0), among them 159 clock gates (the four of the RTL and 155 clones) and 66 clkbuf_2 pads.
 
+Spare cells
+===========
+
+The base holds a pool of spare cells, so that a later stepping can change the logic in metal alone (``doc/eco.rst``, Metal-only changes).
+Every spare is named ``spare_...``, has its inputs tied low by the tie cell of its group and leaves its output open.
+Spare gates are ``dont_touch``, so that no repair sizes or removes them.
+Spare flops are not, because a ``dont_touch`` flop stops the tree builder.
+
+* Two clocked spare flops (``spare_ck_ch0_0`` and ``_1``, ``spare_ck_ch1_0`` and ``_1``, sdfxtp_1) stand beside each biquad's output register ``filter_out``, on its gated clock and scan enable with data tied low.
+  They are inserted after global placement and before the scan stitch, so that the tree is built and balanced with them and the stitcher chains them.
+  A flop that joined a leaf after the tree would make that leaf 14 to 46 ps later at ss, with no clock cell to recover it.
+* Every other spare is inserted after placement and before the tree by ``flow/spares.tcl``, and legalized with every placed cell locked.
+  The unclocked spare flops have clock, data, scan input and scan enable tied low.
+  The stitcher, the floorplan check and the clock check leave a flop of the spare prefix out only when all four are tied low, and fail on any other flop without a chain or a clock (``make stitch-check-bad``, ``make floorplan-check-fault``, ``make clock-check-spare-bad``).
+
+Groups stand on a square grid of 140 um over the rows, clear of the macro halos, the channel blockages and 15 um of the core edge, so that every placed cell lies within 99 um of a group.
+Over the biquads, modulators, noise generators and E5 sums (a point with at least 150 of their cells within the 140 um square around it) the pitch is halved to 70 um.
+Five fill-in groups cover the cells that the grid leaves further away, in the channel between the linearizer SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Where
+     - Cells of each group
+   * - general (105, 5 of them fill-in)
+     - every grid point
+     - sdfxtp_1, 2 inv_1, inv_4, buf_2, buf_6, 2 nand2_1, 2 nor2_1, and2_1, or2_1, xor2_1, xnor2_1, a21oi_1, o21ai_0, o2bb2ai_1, a311oi_1, mux2_1, dlygate4sd3_1, 2 diode_2 (22)
+   * - dense (85)
+     - the extra points of the 70 um grid
+     - 3 inv_1, 2 nand2_1, 2 nor2_1, 3 xor2_1, xnor2_1, and2_1, 2 and3_1, and4_1, and4_2, nand3_1, nand4_1, nor3_1, nor4_1, o22ai_1, o2111ai_1, o31ai_1 (23)
+   * - island (4 at each biquad)
+     - packed at the middle of the loop cells, 3 to 8 levels ahead of ``state_s``
+     - 6 inv_1, 6 nand2_1, 5 nor2_1, 2 xor2_1, xnor2_1, nand3_1, nand4_1, nor4_1, o21ai_0, o22ai_1, o2111ai_1, a21oi_1 (27), and in the first group also o31ai_1, o2bb2ai_1, nor3_1, a311oi_1, inv_4
+   * - loop (2 at each biquad)
+     - at the middle of the loop cells of the low and the high half of ``state_s``
+     - 2 buf_2, 2 buf_6
+   * - clocked (one at each biquad)
+     - beside ``filter_out``
+     - 2 sdfxtp_1 on the output register's leaf
+
+The mix is sized from ECO B's patch of release 1.1, mapped onto the spare cells: 269 cells, 187 from the netlist patch of the two ``round_up`` cones (48 inv_1, 41 nand2_1, 37 nor2_1, 11 xor2_1, 8 nand4_1 and 14 other kinds) and 82 from the hand-made incrementer (32 xor2_1, 16 and2_1, 16 and3_1, 12 and4_1, 4 and4_2, 2 flops).
+Within 150 um of the cells that ECO B connects to, each kind must hold at least twice what ECO B takes; the ECO stage reports that count (``reports/eco_spares.txt``).
+The islands exist because each ``round_up`` cone is some 14 gates deep behind the biquad loop: spread over the grid, its gates hopped between groups at every level (section "Metal-only changes" of ``doc/eco.rst`` and ``runs/spares_1_2.rst``).
+The general mix adds buffers and inverters of two strengths for repeaters, a delay cell for hold, a multiplexer, a flop and antenna diodes.
+
+On the release 1.2 development base the pool holds 4,511 spares and 204 tie cells, 30,656 um2 or 1.02% of the core, and every placed cell lies within 98.8 um of a group (``runs/spares_1_2.rst``).
+The first picture shows it over the placed cells (``make spares-image``), the second the 269 spares that the metal-only ECO B of the development runs took, most of them on the two loop islands.
+
+.. image:: images/jig_spares.png
+   :width: 600
+
+.. image:: images/jig_spares_eco_b.png
+   :width: 600
+
 Routing
 =======
 

@@ -151,6 +151,10 @@ Clock arrival after the ``clk`` pin edge, functional mode, without derates (base
      - 0.828
      - 0.305
 
+In the shift mode ``test_mode`` bypasses the divider, so the configuration registers take ``clk`` through the test clock mux and the two-level ``cfg_clk`` tree alone.
+They then arrive 0.405 ns before the word clock registers' mean at ss in release 1.1 (rebuild of bddd7fd, ``make clock-check``) and 0.611 ns before it on the release 1.2 development base, against the 300 ps that the functional mode keeps.
+Scan shift runs at 25 MHz and sign-off binds it by hold (+0.041 ns at ff in release 1.1), so the offset is reported and not held to 300 ps there.
+
 Release 1.1 moves the word clock 1.11 ns earlier at ss and 0.43 ns earlier at ff, so every ``dl_`` output changes earlier after the ``clk`` pin edge, the ``seq_`` inputs are sampled earlier, and ``cfg_clk_o`` leaves earlier.
 The chip level must be timed again with the release 1.1 views before they replace release 1.0's.
 The Liberty models of the hand-off views give these figures (``make views``, port report against ``runs/reports/views_ports_release_1_0.txt``):
@@ -437,6 +441,15 @@ Neither changes a pin, a port budget or the ``ID`` register.
   Codes can then differ from the base whenever noise is enabled, so expected vectors must come from the reference model with ECO B applied.
 
 Neither ECO database is signed off (both end ``SIGNOFF OPEN``), and their open items are among the limits below.
+
+Spare cells for the next stepping
+---------------------------------
+
+From release 1.2 the base carries a pool of spare cells for a metal-only change after tapeout (``doc/floorplan.rst``, Spare cells; ``doc/eco.rst``, Metal-only changes).
+On the release 1.2 development base it holds 4,511 spares and 204 tie cells: 513 inv_1, 428 nand2_1, 420 nor2_1, 376 xor2_1, 198 xnor2_1, 190 and2_1, 170 and3_1, 85 each of and4_1 and and4_2, 87 to 113 each of nand3_1, nand4_1, nor3_1, nor4_1, o22ai_1, o2111ai_1, o31ai_1, a21oi_1, o21ai_0, o2bb2ai_1, a311oi_1, inv_4, buf_2, buf_6, mux2_1, or2_1 and dlygate4sd3_1, 210 diode_2 and 109 sdfxtp_1, four of them clocked.
+``checks/spares/spare_pool.py`` lists them by cell and by the unit of the nearest placed cell; on that base the free spares lie beside the biquads (1,514), tones (791), noise generators (588), linearizers (399), configuration registers (253), channel control and E5 sums (173), modulators (63) and AXI4-Lite slave (15), and 715 in the empty bands.
+Only the four clocked spares (``spare_ck_ch0_*``, ``spare_ck_ch1_*``, beside the biquad output registers) can become registers without a change to the clock tree; any other spare flop needs a clock cell, and so new base layers, to join a leaf.
+The metal-only ECO B of the development runs takes 269 spares and is not signed off (``runs/spares_1_2.rst``); the pool is reported after ECO B once it is.
 
 Known limits
 ============

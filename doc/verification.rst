@@ -195,9 +195,14 @@ Chain count and lengths are read from the chain file and the netlist.
 SRAM port ties
 --------------
 
-``make sram-tie-check`` (``checks/sram/run_sram_ties.py``) reads a structural netlist, by default the synthesized one, and checks that every SRAM port that ``NTONES`` leaves unused has ``clk1`` and ``csb1`` tied high (a constant or a tie cell's high output), and that every used port's clock traces back to ``clk`` through buffers, even inverter counts or clock gates.
+``make sram-tie-check`` (``checks/sram/run_sram_ties.py``) reads a structural netlist, by default the synthesized one, through OpenROAD's netlist reader (``checks/sram/sram_ties.tcl``), and checks that every SRAM port that ``NTONES`` leaves unused has ``clk1`` and ``csb1`` tied high (a constant or a tie cell's high output) and ``addr1`` tied low, and that every used port's clock traces back to ``clk`` through buffers, even inverter counts or clock gates.
 ``make signoff`` runs it on the synthesized netlist and on the final netlist of each database.
 ``make sram-tie-check-bad`` ties one unused ``clk1`` low in a copy of the netlist and must fail.
+
+The spare cells of the base (``doc/floorplan.rst``, Spare cells) have checks of their own.
+The stitcher, the floorplan check, the clock check and the scan shift simulation leave a spare flop out only when its clock, data, scan input and scan enable are tied low; ``make stitch-check-bad``, ``make floorplan-check-fault`` and ``make clock-check-spare-bad`` free one spare's scan enable and must fail, and did on the development bases of ``runs/spares_1_2.rst``.
+``make spare-use-check`` compares every spare's connections, place and cell between a change's start and final databases; with ``SPARE_ARGS=--cells-added`` it passes an ordinary change that takes no spare, and without it it also fails on any added, removed or moved cell, which ``make spare-use-check-bad`` plants.
+``make mask-check`` XORs every mask layer of two GDS files and fails on a change outside the contacts and met1 to met3; on release 1.1's ordinary ECO B it fails, as it must (``runs/reports/masks_release_1_1_eco_ab.txt``).
 
 Post-layout checks
 ==================

@@ -1,34 +1,34 @@
 name,figure,value
 jig,bench_codes_per_clock,4
 jig,bench_restart_latency_cycles,9
-jig,cell_area_um2,313113
+jig,cell_area_um2,345325
 jig,core_area_um2,3.00672e+06
 jig,die_area_um2,3.05474e+06
 jig,excepted_endpoints,24
 jig,exceptions,6
-jig,hold_slack_ns,0.05284
+jig,hold_slack_ns,0.052414
 jig,max_delays_ns,6
 jig,period_ns,12.121
-jig,power_mw,56.0001
-jig,setup_slack_ns,0.210258
+jig,power_mw,56.773
+jig,setup_slack_ns,0.105629
 jig,synth_cells,47766
-jig,timed_endpoints,9815
-jig,wire_length_um,1.70302e+06
+jig,timed_endpoints,9974
+jig,wire_length_um,1.71674e+06
 jig_eco_a,bench_codes_per_clock,4
 jig_eco_a,bench_restart_latency_cycles,9
-jig_eco_a,cell_area_um2,314329
+jig_eco_a,cell_area_um2,346521
 jig_eco_a,core_area_um2,3.00672e+06
 jig_eco_a,die_area_um2,3.05474e+06
 jig_eco_a,excepted_endpoints,24
 jig_eco_a,exceptions,6
-jig_eco_a,hold_slack_ns,0.053723
+jig_eco_a,hold_slack_ns,0.052758
 jig_eco_a,max_delays_ns,6
 jig_eco_a,period_ns,12.121
-jig_eco_a,power_mw,56.0541
-jig_eco_a,setup_slack_ns,0.162146
+jig_eco_a,power_mw,56.8117
+jig_eco_a,setup_slack_ns,0.104878
 jig_eco_a,synth_cells,47668
-jig_eco_a,timed_endpoints,9825
-jig_eco_a,wire_length_um,1.71166e+06
+jig_eco_a,timed_endpoints,9984
+jig_eco_a,wire_length_um,1.72504e+06
 jig_eco_ab,bench_codes_per_clock,4
 jig_eco_ab,bench_restart_latency_cycles,9
 jig_eco_ab,cell_area_um2,315933
