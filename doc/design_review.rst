@@ -197,7 +197,7 @@ Release 1.2 is not yet declared; the runs named here are the development runs of
      - serious
      - A spare flop joined to a leaf by metal makes that leaf 14 to 46 ps later, and a metal-only change can add no clock cell, with 8 ps of skew margin left.
      - Two clocked spare flops stand on each biquad output register's leaf, inserted before the stitch, so the tree is balanced with them and ECO B's ``round_up`` registers use them.
-     - Clock check on every database (skew, insertion, offsets), ``[frozen]`` clock tree with no exception in ``signoff/jig_eco_ab_metal.toml``. The dev base reads 0.250 ns of skew and its ECOs 0.252 and 0.256 ns, so the skew target is open.
+     - Clock check on every database (skew, insertion, offsets), ``[frozen]`` clock tree with no exception in ``signoff/jig_eco_ab_metal.toml``. The dev base reads 0.250 ns of skew and its ECOs 0.253 and 0.258 ns, so the skew target is open.
    * - MR-2
      - serious
      - The rounding logic reads the biquad's carry-save loop nets, and spares stand where the grid put them.

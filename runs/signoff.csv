@@ -31,16 +31,16 @@ jig_eco_a,timed_endpoints,9984
 jig_eco_a,wire_length_um,1.72504e+06
 jig_eco_ab,bench_codes_per_clock,4
 jig_eco_ab,bench_restart_latency_cycles,9
-jig_eco_ab,cell_area_um2,315933
+jig_eco_ab,cell_area_um2,348114
 jig_eco_ab,core_area_um2,3.00672e+06
 jig_eco_ab,die_area_um2,3.05474e+06
 jig_eco_ab,excepted_endpoints,24
 jig_eco_ab,exceptions,6
-jig_eco_ab,hold_slack_ns,0.053723
+jig_eco_ab,hold_slack_ns,0.052811
 jig_eco_ab,max_delays_ns,6
 jig_eco_ab,period_ns,12.121
-jig_eco_ab,power_mw,56.0824
-jig_eco_ab,setup_slack_ns,0.162146
+jig_eco_ab,power_mw,56.8439
+jig_eco_ab,setup_slack_ns,0.103504
 jig_eco_ab,synth_cells,48057
-jig_eco_ab,timed_endpoints,9835
-jig_eco_ab,wire_length_um,1.71931e+06
+jig_eco_ab,timed_endpoints,9994
+jig_eco_ab,wire_length_um,1.7345e+06

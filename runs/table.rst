@@ -370,6 +370,60 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 0 DRC, LVS clean; 269 cells added, none moved; ``SIGNOFF PASS``
      - 315,609 um2 of cells; 56.56 mW
      - Release 1.1
+   * - 1.2 trial: base with the first spare pool
+     - repaired base; whole sign-off run
+     - +0.113 at ss in sign-off
+     - 0
+     - +0.050
+     - 0
+     - 0 DRC, LVS clean; electrical (one scan output at 1.547 ns, 106 fF) and record failed
+     - 335,582 um2 of cells, 56,696 placed; 56.72 mW
+     - Spare pool and metal-only ECO B, release 1.2 runs
+   * - 1.2 trial: metal-only ECO B, attempt 1
+     - spares taken, scratch route
+     - -4.36 at ss on the ECO stage's estimate
+     - 
+     - 
+     - 
+     - 10 shorts and spacing errors left after 64 router iterations
+     - 269 spares
+     - Spare pool and metal-only ECO B, release 1.2 runs
+   * - 1.2 dev: base
+     - base database, GDS; whole sign-off run, then --record
+     - +0.106 at ss in sign-off
+     - 0
+     - +0.052
+     - 0
+     - 0 DRC, LVS clean; ``SIGNOFF PASS`` with --record
+     - 345,325 um2 of cells, 58,410 placed, 52.1%; 56.77 mW
+     - Spare pool and metal-only ECO B, release 1.2 runs
+   * - 1.2 dev: eco_a (second run)
+     - patched, routed, repaired, GDS; sign-off with --record
+     - +0.105 at ss in sign-off
+     - 0
+     - +0.053
+     - 0
+     - 0 DRC, LVS clean; 207 cells added, none moved; ``SIGNOFF PASS``
+     - 346,521 um2 of cells; 56.81 mW
+     - Spare pool and metal-only ECO B, release 1.2 runs
+   * - 1.2 dev: eco_ab, ordinary (second run)
+     - patched, routed, repaired, GDS; sign-off with --record
+     - +0.104 at ss in sign-off
+     - 0
+     - +0.053
+     - 0
+     - 0 DRC, LVS clean; 270 cells added, none moved; ``SIGNOFF PASS``
+     - 348,114 um2 of cells; 56.84 mW
+     - Spare pool and metal-only ECO B, release 1.2 runs
+   * - 1.2 dev: metal-only ECO B, attempt 2
+     - spares taken, scratch route stopped
+     - -0.24 at ss on the ECO stage's estimate
+     - 
+     - 
+     - 
+     - 61 violations left after 39 router iterations
+     - 269 spares
+     - Spare pool and metal-only ECO B, release 1.2 runs
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 
