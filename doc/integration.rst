@@ -448,7 +448,7 @@ Spare cells for the next stepping
 From release 1.2 the base carries a pool of spare cells for a metal-only change after tapeout (``doc/floorplan.rst``, Spare cells; ``doc/eco.rst``, Metal-only changes).
 On the release 1.2 development base it holds 4,511 spares and 204 tie cells: 513 inv_1, 428 nand2_1, 420 nor2_1, 376 xor2_1, 198 xnor2_1, 190 and2_1, 170 and3_1, 85 each of and4_1 and and4_2, 87 to 113 each of nand3_1, nand4_1, nor3_1, nor4_1, o22ai_1, o2111ai_1, o31ai_1, a21oi_1, o21ai_0, o2bb2ai_1, a311oi_1, inv_4, buf_2, buf_6, mux2_1, or2_1 and dlygate4sd3_1, 210 diode_2 and 109 sdfxtp_1, four of them clocked.
 ``checks/spares/spare_pool.py`` lists them by cell and by the unit of the nearest placed cell; on that base the free spares lie beside the biquads (1,514), tones (791), noise generators (588), linearizers (399), configuration registers (253), channel control and E5 sums (173), modulators (63) and AXI4-Lite slave (15), and 715 in the empty bands.
-Only the four clocked spares (``spare_ck_ch0_*``, ``spare_ck_ch1_*``, beside the biquad output registers) can become registers without a change to the clock tree; any other spare flop needs a clock cell, and so new base layers, to join a leaf.
+Only the four clocked spares (``spare_ck_ch0_*``, ``spare_ck_ch1_*``, beside the biquad output registers) can become registers without a change to the clock tree; another spare flop joined to a leaf by metal makes that leaf 14 to 46 ps later at ss, with no clock cell to recover it.
 The metal-only ECO B of the development runs takes 269 spares and is not signed off (``runs/spares_1_2.rst``); the pool is reported after ECO B once it is.
 
 Known limits
