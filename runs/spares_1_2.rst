@@ -164,7 +164,7 @@ Until then the hand-off keeps the ordinary ECO B, and ``make eco-ab-metal`` stay
 What failed or went unchecked
 =============================
 
-* No release run: ``make signoff`` from an empty ``build/`` and ``.ci/run`` in a fresh clone of a release commit were not run for release 1.2. ``.ci/run`` passed in a fresh clone of 45c7e36 (its ``make ci`` with the new floorplan, stitch and fault checks).
+* No release run: ``make signoff`` from an empty ``build/`` and ``.ci/run`` in a fresh clone of a release commit were not run for release 1.2. ``.ci/run`` passed in fresh clones of 45c7e36 and cb2822f with an empty ``build/`` and ``HOME`` (its ``make ci`` with the new floorplan, stitch and fault checks).
 * The word clock skew of the ECO databases is over 250 ps (section above), so the clock check fails on them.
 * The metal-only ECO B misses setup on the estimate and does not route clean; it has no sign-off run.
 * The views of the release 1.2 databases were not written, and the latency and port timing table of the integration notes still gives release 1.1's figures.
