@@ -170,7 +170,9 @@ if { [info exists ::env(ECO_METAL_STEP)] && $::env(ECO_METAL_STEP) eq "route" } 
   global_route -verbose
 
   # DETAILED ROUTE
-  detailed_route -output_drc $work_dir/route_drc.rpt -verbose 1
+  # Capped at 40 iterations, so that the stage ends within about 45 minutes at 4 threads. What
+  # is left then stays in the DRC report, and the main session fails on it.
+  detailed_route -output_drc $work_dir/route_drc.rpt -verbose 1 -droute_end_iter 40
 
   # CHANGED WIRES
   set stream [open $work_dir/changed_wires.txt w]
@@ -242,11 +244,57 @@ if { ![file exists $work_dir/route_drc.rpt] } {
   error "no DRC report from the detailed route"
 }
 set stream [open $work_dir/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+set report [read $stream]
 close $stream
+set violations [regexp -all -line {^\s*violation type:} $report]
 puts "detailed route DRC violations $violations"
+
+# VIOLATIONS AT SPARE PINS
+set spare_pins {}
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+        set box [$iterm getBBox]
+        lappend spare_pins [list "[$inst getName]/[[$iterm getMTerm] getName]" \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set at_spares 0
+set type ""
+set sources ""
+set margin [expr { round(0.14 * $dbu) }]
+foreach line [split $report \n] {
+  if { [regexp {violation type:\s*(.*)$} $line - type] } {
+    set type [string trim $type]
+    continue
+  }
+  if { [regexp {srcs:\s*(.*)$} $line - sources] } {
+    continue
+  }
+  if { ![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $line - \
+         x0 y0 x1 y1 layer] } {
+    continue
+  }
+  lassign [lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * $dbu) } }] x0 y0 x1 y1
+  set pins {}
+  foreach pin $spare_pins {
+    lassign $pin name px0 py0 px1 py1
+    if { $px0 - $margin <= $x1 && $px1 + $margin >= $x0 && $py0 - $margin <= $y1 && $py1 + $margin >= $y0 } {
+      lappend pins $name
+    }
+  }
+  if { [llength $pins] } {
+    incr at_spares
+  }
+  puts [format "violation %-16s %-5s (%.3f, %.3f) %s, %s" $type $layer [expr { $x0 / double($dbu) }] \
+    [expr { $y0 / double($dbu) }] [expr { [llength $pins] ? "at spare pin [join $pins {, }]" : "not at a spare pin" }] \
+    [string trim $sources]]
+}
 if { $violations > 0 } {
-  error "$violations DRC violations in $work_dir/route_drc.rpt"
+  error "$violations DRC violations left in $work_dir/route_drc.rpt, $at_spares of them at spare pins"
 }
 
 # SPLICE

@@ -36,8 +36,17 @@ foreach net [$block getNets] {
   }
 }
 set start_cells {}
+set start_pins {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if { [is_spare $inst] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict lappend start_pins [$inst getName] [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+  }
 }
 
 # FREE SPARES
@@ -62,19 +71,25 @@ proc spare_free { inst } {
   }
   return 1
 }
-# The held wiring stays, so spares with a pin under another net's met1 (flow/eco_spare_access.py)
-# count as 50 um further away: the router left shorts at such pins.
+# The held wiring stays, so a spare with a signal pin that takes no contact beside it
+# (flow/eco_spare_access.py) is never taken: the router left shorts at such pins. The clocked
+# spares are fixed by their function and stay.
 set blocked {}
 set stream [open $::env(ECO_BLOCKED)]
 foreach line [split [string trim [read $stream]] \n] {
   if { [llength $line] } {
-    dict set blocked [lindex $line 0] 1
+    dict set blocked [lindex $line 0] [lrange $line 1 end]
   }
 }
 close $stream
 set free {}
+set left_out 0
 foreach inst [$block getInsts] {
   if { [is_spare $inst] && ![string match *__conb_* [[$inst getMaster] getName]] && [spare_free $inst] } {
+    if { [dict exists $blocked [$inst getName]] && [$inst getName] ni {spare_ck_ch0_0 spare_ck_ch1_0} } {
+      incr left_out
+      continue
+    }
     dict lappend free [[$inst getMaster] getName] $inst
   }
 }
@@ -82,7 +97,8 @@ set free_count 0
 dict for {master insts} $free {
   incr free_count [llength $insts]
 }
-puts "ECO SPARES $free_count free spare cells in the start database, [dict size $blocked] of them with a pin under held met1"
+puts "ECO SPARES $free_count free spare cells to choose from, $left_out left out for a pin without room for a contact\
+  ([dict size $blocked] listed)"
 set start_free $free
 
 # NETLIST PATCH
@@ -268,9 +284,6 @@ proc nearest { pool x y } {
   foreach spare $pool {
     lassign [$spare getLocation] sx sy
     set distance [expr { abs($sx - $x) + abs($sy - $y) }]
-    if { [dict exists $::blocked [$spare getName]] } {
-      set distance [expr { $distance + 50 * $::dbu }]
-    }
     if { $distance < $best_distance } {
       set best_distance $distance
       set best $spare
@@ -287,8 +300,6 @@ foreach inst $new_cells {
     if { ![regexp {^u_channel(\d)/} [$inst getName] - channel] } {
       error "new register [$inst getName] belongs to no channel"
     }
-    # The clocked spares stand where the register's leaf is, so the pin-access filter does not
-    # apply to them.
     set spare [$block findInst spare_ck_ch${channel}_0]
     if { $spare eq "NULL" || ![spare_free $spare] } {
       error "no free clocked spare for [$inst getName]"
@@ -456,7 +467,7 @@ foreach cone $cones {
       set options {}
       foreach spare [candidates $master] {
         lassign [$spare getLocation] sx sy
-        if { abs($sx - $anchor_x) + abs($sy - $anchor_y) <= $reach && ![dict exists $blocked [$spare getName]] } {
+        if { abs($sx - $anchor_x) + abs($sy - $anchor_y) <= $reach } {
           lappend options [list $spare ""]
         }
       }
@@ -588,6 +599,330 @@ dict for {pin root} $free_inputs {
 }
 puts "ECO $moved_inputs spare inputs moved to a nearer copy of their net"
 
+# TIMING ON SIGN-OFF'S PARASITICS
+# Changed nets on placement estimates, the rest as extracted
+proc changed_net_list { } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ni {POWER GROUND} && (![dict exists $::before [$net getName]]
+         || [dict get $::before [$net getName]] ne [net_pins $net]) } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc estimate_nets { nets } {
+  foreach net $nets {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+}
+proc worst_slack_to { pins min_max } {
+  set worst ""
+  foreach path [find_timing_paths -to $pins -path_delay $min_max -group_path_count 1] {
+    set slack [get_property $path slack]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc report_channels { title } {
+  foreach channel {0 1} {
+    set groups [list loop [get_pins u_channel$channel/u_biquad/state_s*/D] \
+      round_up [get_pins spare_ck_ch${channel}_0/D] channel [get_pins u_channel$channel/*/D]]
+    set line [format "ECO TIMING %-12s channel %d" $title $channel]
+    foreach {name pins} $groups {
+      append line [format "  %s setup %.3f hold %.3f" $name [worst_slack_to $pins max] [worst_slack_to $pins min]]
+    }
+    puts $line
+  }
+}
+estimate_parasitics -placement
+sta::set_path_divider |
+read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
+sta::set_path_divider /
+estimate_nets [changed_net_list]
+report_channels "before taps"
+
+# LOOP TAPS
+# A loop net that drives new cells carries their wire to the island, and the state registers lost
+# their reserve to that load. Each such net with less than 0.3 ns of setup slack to state_s (the
+# loop's reserve in the flow) has its new loads moved behind one spare buffer near its driver, in
+# rounds until no loop tap is left under it. The loop is searched as in flow/spares.tcl but
+# without its depth limit, because the worst taps lie nine levels ahead of state_s.
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+set loop_nets {}
+foreach channel {0 1} {
+  set front {}
+  foreach inst [$block getInsts] {
+    if { [regexp "^u_channel$channel/u_biquad/state_s\\\\\\\[\\d+\\\\\\\]" [$inst getName]] } {
+      lappend front [[$inst findITerm D] getNet]
+    }
+  }
+  set seen {}
+  while { [llength $front] } {
+    set next {}
+    foreach net $front {
+      if { $net eq "NULL" || [dict exists $loop_nets [$net getName]] } {
+        continue
+      }
+      dict set loop_nets [$net getName] $channel
+      set driver [driver_of $net]
+      if { $driver eq "" } {
+        continue
+      }
+      set inst [$driver getInst]
+      if { [dict exists $seen [$inst getName]] || [string match *df* [[$inst getMaster] getName]]
+           || [[$inst getMaster] isBlock] || [is_spare $inst] } {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND CLOCK} } {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set front $next
+  }
+}
+
+set used_spares {}
+dict for {name spare} $assigned {
+  dict set used_spares [$spare getName] 1
+}
+proc new_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if { [dict exists $::used_spares [$inst getName]] && [$iterm isInputSignal]
+         && [lsearch -exact [dict get $::before [$net getName]] $pin] < 0 } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc tap_slack { net } {
+  set channel [dict get $::loop_nets [$net getName]]
+  set driver [driver_of $net]
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set worst ""
+  foreach path [find_timing_paths -through $pin -to [get_pins u_channel$channel/u_biquad/state_s*/D] \
+                  -path_delay max -group_path_count 1] {
+    set slack [get_property $path slack]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+# A loop spare buffer serves when it stands within 30 um of the driver, otherwise the nearest
+# free one does.
+proc tap_buffer { channel x y } {
+  set pool {}
+  foreach master {sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_6} {
+    if { [dict exists $::free $master] } {
+      lappend pool {*}[dict get $::free $master]
+    }
+  }
+  set loop_pool {}
+  foreach spare $pool {
+    lassign [$spare getLocation] sx sy
+    if { [string match spare_bq${channel}_* [$spare getName]] && abs($sx - $x) + abs($sy - $y) <= 30 * $::dbu } {
+      lappend loop_pool $spare
+    }
+  }
+  if { [llength $loop_pool] } {
+    return [nearest $loop_pool $x $y]
+  }
+  return [nearest $pool $x $y]
+}
+proc distance_to { inst x y } {
+  lassign [$inst getLocation] ix iy
+  expr { abs($ix - $x) + abs($iy - $y) }
+}
+
+set tap_reserve 0.3
+set taps {}
+set tap_names {}
+foreach net [changed_net_list] {
+  if { [dict exists $before [$net getName]] && [dict exists $loop_nets [$net getName]] && [llength [new_loads $net]] } {
+    lappend tap_names [$net getName]
+  }
+}
+puts "ECO [llength $tap_names] loop nets drive new cells"
+for { set round 0 } { $round < 4 } { incr round } {
+  set wanted {}
+  foreach name $tap_names {
+    if { [dict exists $taps $name] } {
+      continue
+    }
+    set slack [tap_slack [$block findNet $name]]
+    if { $slack ne "" && $slack < $tap_reserve } {
+      lappend wanted [list $name $slack]
+    }
+  }
+  if { [llength $wanted] == 0 } {
+    break
+  }
+  foreach item [lsort -real -index 1 $wanted] {
+    lassign $item name slack
+    set net [$block findNet $name]
+    set channel [dict get $loop_nets $name]
+    set driver [driver_of $net]
+    lassign [[$driver getInst] getLocation] x y
+    set loads [new_loads $net]
+    set reach [tcl::mathfunc::min {*}[lmap load $loads { distance_to [$load getInst] $x $y }]]
+    set buffer [tap_buffer $channel $x $y]
+    if { $buffer eq "" } {
+      error "no free spare buffer for the loop tap $name"
+    }
+
+    # A buffer no nearer than half the way to the new loads would leave the loop net as long.
+    set gap [distance_to $buffer $x $y]
+    if { $gap > $reach / 2 } {
+      puts [format "ECO TAP round %d %s slack %.3f ns left as it is: nearest free buffer %s at %.1f um, new loads at %.1f um" \
+        $round $name $slack [$buffer getName] [expr { $gap / double($dbu) }] [expr { $reach / double($dbu) }]]
+      dict set taps $name ""
+      continue
+    }
+    take $buffer
+    $buffer setDoNotTouch 0
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isInputSignal] && [tied_low $iterm] } {
+        [$iterm getNet] setDoNotTouch 0
+        $iterm disconnect
+      }
+    }
+    set output [odb::dbNet_create $block eco_tap_[dict size $taps]]
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    dict set used_spares [$buffer getName] 1
+    dict lappend used_report [[$buffer getMaster] getName] [$buffer getName]
+    dict set taps $name [$buffer getName]
+    puts [format "ECO TAP round %d %s slack %.3f ns, %d new loads at %.1f um moved behind %s at %.1f um" $round $name \
+      $slack [llength $loads] [expr { $reach / double($dbu) }] [$buffer getName] [expr { $gap / double($dbu) }]]
+    estimate_nets [list $net $output]
+  }
+}
+
+# GATES BESIDE THE TAP
+# Where no free buffer stands nearer to a tap's driver than half the way to its new loads, the
+# cone gate that reads the tap moves instead to a free spare of its cell near the driver. A move
+# stays only when the worse of the channel's loop and round_up setup gets better, because the
+# gate then drives the cone's wire back to the island.
+proc move_gate { from to } {
+  set nets {}
+  foreach iterm [$from getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set nets [[$iterm getMTerm] getName] $net
+      $iterm disconnect
+    }
+  }
+  if { [dict exists $::start_pins [$from getName]] } {
+    foreach {pin name} [dict get $::start_pins [$from getName]] {
+      set net [[ord::get_db_block] findNet $name]
+      $net setDoNotTouch 0
+      [$from findITerm $pin] connect $net
+    }
+  }
+  $from setDoNotTouch 1
+  $to setDoNotTouch 0
+  foreach iterm [$to getITerms] {
+    if { [$iterm isInputSignal] && [tied_low $iterm] } {
+      [$iterm getNet] setDoNotTouch 0
+      $iterm disconnect
+    }
+  }
+  dict for {pin net} $nets {
+    [$to findITerm $pin] connect $net
+  }
+  give_back $from
+  take $to
+  dict unset ::used_spares [$from getName]
+  dict set ::used_spares [$to getName] 1
+  estimate_nets [dict values $nets]
+}
+proc loop_worst { channel } {
+  expr { min([worst_slack_to [get_pins u_channel$channel/u_biquad/state_s*/D] max],
+             [worst_slack_to [get_pins spare_ck_ch${channel}_0/D] max]) }
+}
+proc nearest_few { pool x y count } {
+  set ranked [lsort -integer -index 1 [lmap spare $pool { list $spare [distance_to $spare $x $y] }]]
+  lmap item [lrange $ranked 0 [expr { $count - 1 }]] { lindex $item 0 }
+}
+
+set gate_moves {}
+for { set round 0 } { $round < 4 } { incr round } {
+  set moved 0
+  dict for {name buffer} $taps {
+    if { $buffer ne "" } {
+      continue
+    }
+    set net [$block findNet $name]
+    set channel [dict get $loop_nets $name]
+    lassign [[[driver_of $net] getInst] getLocation] x y
+    foreach load [new_loads $net] {
+      set gate [$load getInst]
+      if { [string match spare_ck_* [$gate getName]] } {
+        continue
+      }
+      set master [[$gate getMaster] getName]
+      set current [loop_worst $channel]
+      set best ""
+      set best_slack $current
+      if { ![dict exists $free $master] } {
+        continue
+      }
+      foreach spare [nearest_few [dict get $free $master] $x $y 3] {
+        if { [distance_to $spare $x $y] >= [distance_to $gate $x $y] } {
+          continue
+        }
+        move_gate $gate $spare
+        set slack [loop_worst $channel]
+        move_gate $spare $gate
+        if { $slack > $best_slack + 0.005 } {
+          set best $spare
+          set best_slack $slack
+        }
+      }
+      if { $best ne "" } {
+        move_gate $gate $best
+        dict set gate_moves [$best getName] [$gate getName]
+        puts [format "ECO TAP GATE round %d %s: %s moved to %s, %.1f um from the driver, channel %d loop and round_up %.3f -> %.3f ns" \
+          $round $name [$gate getName] [$best getName] [expr { [distance_to $best $x $y] / double($dbu) }] \
+          $channel $current $best_slack]
+        incr moved
+        break
+      }
+    }
+  }
+  if { $moved == 0 } {
+    break
+  }
+}
+
+set buffered [llength [lmap {name buffer} $taps { if { $buffer ne "" } { set buffer } else continue }]]
+puts "ECO LOOP TAPS [dict size $taps] under the reserve, $buffered of them buffered, [dict size $gate_moves] cone gates moved beside them"
+set used_report {}
+foreach name [lsort [dict keys $used_spares]] {
+  dict lappend used_report [[[$block findInst $name] getMaster] getName] $name
+}
+report_channels "after taps"
+
 # NOTHING PLACED, MOVED OR ADDED
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -603,13 +938,7 @@ if { $changed_cells > 0 || [llength [$block getInsts]] != [dict size $start_cell
 }
 
 # CHANGED NETS
-set changed_nets {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} && (![dict exists $before [$net getName]]
-       || [dict get $before [$net getName]] ne [net_pins $net]) } {
-    lappend changed_nets $net
-  }
-}
+set changed_nets [changed_net_list]
 set net_file [open $flow_dir/eco_nets.txt w]
 foreach net $changed_nets {
   if { [$net getWire] ne "NULL" } {
@@ -668,20 +997,16 @@ dict for {master names} $used_report {
 close $report
 puts "ECO SPARES $used_count spare cells taken"
 
-# TIMING ON SIGN-OFF'S PARASITICS
-# Changed nets on placement estimates, the rest as extracted
-estimate_parasitics -placement
-sta::set_path_divider |
-read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
-sta::set_path_divider /
-foreach net $changed_nets {
-  est::estimate_parasitic_net [get_nets [$net getName]]
-}
+# TIMING AFTER THE CHANGE
+estimate_nets $changed_nets
 puts "ECO timing after the patch"
 report_worst_slack -max
 report_worst_slack -min
-report_checks -path_delay max -through [get_pins -of_objects [get_nets [lmap net $changed_nets { $net getName }]]] \
-  -format end -group_path_count 10
+set through {}
+foreach net $changed_nets {
+  lappend through {*}[get_pins -of_objects [get_nets [$net getName]]]
+}
+report_checks -path_delay max -through $through -format end -group_path_count 10
 
 file copy -force $::env(ECO_CHAINS) $flow_dir/scan_chains.txt
 write_db $flow_dir/eco_spares.odb
