@@ -344,9 +344,6 @@ The placement estimate makes long clock wires lighter than routed ones.
 In the first routed base the word clock registers spread 0.45 ns at ss on the global route against 0.22 ns on the estimate.
 The repair stage therefore balances the tree again on sign-off's SPEF (``flow/clock_balance.tcl``), after the split of any clock net that the router detoured (``flow/clock_split.tcl``).
 It pads the earliest branches with clkbuf_2 (0.23 ns each at ss), planned from the top down so that no sink passes the latest one, and routes the changed nets again.
-A pad is a coarse step, so a leaf up to 0.18 ns early keeps its lead, and on the first base with spare cells the skew came out at exactly 0.250 ns, which the ECOs' rerouting then took over the limit.
-After padding, each leaf cell that drives only sinks is therefore made one or two sizes smaller (sdlclkp_4 to sdlclkp_2 adds about 0.06 ns at ss), where that takes up its lead.
-Each size is timed on sign-off's SPEF and kept only where the leaf's sinks stay under the latest planned sink and its output slew stays under 0.45 ns.
 
 In ``shift`` the test clock mux passes ``clk`` from the port buffer, so the configuration registers are clocked earlier by the divider's path, and ``flow/cts_shift.tcl`` repairs hold again with the shift constraints.
 After the tree the SDC is read again with ``clock_tree_built`` set, so the port budgets count from the registers' mean arrival.

@@ -105,112 +105,6 @@ proc summary { label clock sinks } {
   return $mean
 }
 
-# FINE STEPS
-# A pad adds 0.23 ns, so a leaf up to 0.18 ns early keeps that lead, and the base's skew sat at
-# 0.250 ns after padding. A leaf cell that drives only sinks is made one or two sizes smaller where
-# that takes up its lead: each size is timed on the routed parasitics, and kept only where the
-# leaf's sinks stay under the latest planned sink and its output slew under 0.45 ns.
-set leaf_sizes {sdlclkp {4 2 1} clkbuf {16 8 4 2 1}}
-set leaf_slew_max 0.45
-set resized {}
-
-proc sink_arrival { pin } {
-  return [get_property $pin arrival_max_rise]
-}
-
-proc pure_leaf { inst } {
-  set output [$inst getFirstOutput]
-  if { $output eq "NULL" || [$output getNet] eq "NULL" } {
-    return 0
-  }
-  foreach iterm [[$output getNet] getITerms] {
-    if { [$iterm isInputSignal] && [regexp {sdlclkp|dlclkp|clkbuf|clkinv} [[[$iterm getInst] getMaster] getName]] } {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc fine_steps { clock sinks expected } {
-  set latest [tcl::mathfunc::max {*}[lmap sink $expected { lindex $sink 1 }]]
-  set start [lmap sink $sinks { sink_arrival [lindex $sink 0] }]
-  set members {}
-  foreach sink $sinks planned $expected {
-    lassign $sink pin time
-    dict lappend members [[sink_leaf $pin] getName] [list $pin $time [lindex $planned 1]]
-  }
-  set result {}
-  foreach name [lsort [dict keys $members]] {
-    set group [dict get $members $name]
-    set room [expr { $latest - [tcl::mathfunc::max {*}[lmap member $group { lindex $member 2 }]] - 0.01 }]
-    set inst [$::block findInst $name]
-    set master [[$inst getMaster] getName]
-    set step 0.0
-    if { $room >= 0.03 && [pure_leaf $inst] && [regexp {^sky130_fd_sc_hd__([a-z]+)_(\d+)$} $master -> family size]
-         && [dict exists $::leaf_sizes $family] } {
-      set before [tcl::mathfunc::max {*}[lmap member $group { sink_arrival [lindex $member 0] }]]
-      set output "$name/[[[$inst getFirstOutput] getMTerm] getName]"
-      set chosen $master
-      foreach smaller [dict get $::leaf_sizes $family] {
-        if { $smaller >= $size } {
-          continue
-        }
-        replace_cell $name sky130_fd_sc_hd__${family}_$smaller
-        set after [tcl::mathfunc::max {*}[lmap member $group { sink_arrival [lindex $member 0] }]]
-        set slew [get_property [get_pins $output] slew_max_rise]
-        if { $after - $before > $step && $after - $before <= $room && $slew <= $::leaf_slew_max } {
-          set chosen sky130_fd_sc_hd__${family}_$smaller
-          set step [expr { $after - $before }]
-        }
-      }
-      replace_cell $name $chosen
-      if { $chosen ne $master } {
-        lappend ::resized $inst
-        puts [format "BALANCE %s %s to %s, %.3f ns later" $name $master $chosen $step]
-      }
-    }
-  }
-
-  # A smaller leaf also loads its parent less, which moves its siblings, so every sink is timed again
-  set result {}
-  foreach sink $sinks planned $expected time $start {
-    set pin [lindex $sink 0]
-    lappend result [list $pin [expr { [lindex $planned 1] + [sink_arrival $pin] - $time }]]
-  }
-  return $result
-}
-
-# Leaves with one or two sinks, which no smaller size slows, then get one more pad each, earliest
-# first, while that keeps them within 0.02 ns over the latest sink planned so far.
-proc single_pads { expected } {
-  set ceiling [expr { [tcl::mathfunc::max {*}[lmap sink $expected { lindex $sink 1 }]] + 0.02 }]
-  while { 1 } {
-    set latest [tcl::mathfunc::max {*}[lmap sink $expected { lindex $sink 1 }]]
-    set first {}
-    set last {}
-    foreach sink $expected {
-      lassign $sink pin time
-      set name [[sink_leaf $pin] getName]
-      if { ![dict exists $first $name] || $time < [dict get $first $name] } {
-        dict set first $name $time
-      }
-      if { ![dict exists $last $name] || $time > [dict get $last $name] } {
-        dict set last $name $time
-      }
-    }
-    set earliest [lindex [lsort -real -stride 2 -index 1 $first] 0]
-    if { [dict get $last $earliest] + $::pad_delay > $ceiling } {
-      return $expected
-    }
-    lappend ::pads [list [$::block findInst $earliest] 1]
-    puts [format "BALANCE %s padded once more, %.3f ns early" $earliest [expr { $latest - [dict get $first $earliest] }]]
-    set expected [lmap sink $expected {
-      lassign $sink pin time
-      expr { [[sink_leaf $pin] getName] eq $earliest ? [list $pin [expr { $time + $::pad_delay }]] : $sink }
-    }]
-  }
-}
-
 set pad_delay 0.23
 set pads {}
 set planned {}
@@ -267,12 +161,8 @@ foreach clock {clk cfg_clk} {
   set expected [lmap sink $sinks {
     lassign $sink pin time
     list $pin [expr { $time + [dict get $added [sink_leaf $pin]] }] }]
-  summary padded $clock $expected
-  set expected [fine_steps $clock $sinks $expected]
-  set expected [single_pads $expected]
   dict set planned $clock [summary planned $clock $expected]
 }
-puts "BALANCE [llength $resized] leaf cells made smaller"
 puts "BALANCE [llength $pads] branches padded with [tcl::mathop::+ 0 {*}[lmap pad $pads { lindex $pad 1 }]] clkbuf_2"
 
 # The two clocks' registers must stay within 0.3 ns of each other's mean: cfg_clk, whose tree
@@ -336,20 +226,12 @@ for { set stage 0 } { $stage < $mux_stages } { incr stage } {
   [$buffer findITerm A] connect $net
   lappend changed $net $stage_net
 }
-foreach inst $resized {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
-      lappend changed [$iterm getNet]
-    }
-  }
-}
 global_connect
 
 # LEGALIZE THE NEW CELLS
 set locked {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && ![string match clkbuf_*_route_* [$inst getName]]
-       && [lsearch -exact $resized $inst] < 0 } {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![string match clkbuf_*_route_* [$inst getName]] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
