@@ -88,15 +88,19 @@ ECO B is built this way on base plus A, and the next change can follow the same 
 * ``flow/eco_spare_apply.tcl`` applies the hand edits and the patch to the start database, finds each new cell's place as in an ordinary change, and then folds each new cell onto a free spare: the nearest spare of the same cell, or of the same function at another drive, scarce cells first, with four sweeps that move a gate to a nearer spare once its neighbours have theirs.
   A spare is free while all its inputs are tied low and its output is open.
 * Each connected cone of the netlist patch is then gathered on the spares nearest its biquad's loop island and improved by moves and swaps that shorten its nets. Placed gate by gate, a ``round_up`` cone of some 14 levels hopped between groups at every level and missed setup by 4.36 ns.
-* ``flow/eco_spare_access.py`` reads the start DEF and marks spares with a signal pin under another net's met1, where no contact may fit beside the held wiring; such a spare counts as 50 um further away.
+* ``flow/eco_spare_access.py`` reads the start DEF and looks, on each signal pin's li1 of every spare, for a contact whose met1 landing keeps 0.14 um from other nets' met1 and that leaves room for a via1 on it or at the end of a short met1 stub.
+  The held wiring, the rails and the cells' met1 obstructions count. The spare's own tie net does not, since the stage routes every touched group's tie net again.
+  A spare with a pin and no such spot is never taken, except the clocked spares, whose place is fixed by their leaf.
   The spare's tie connections are cut, the new cell's nets are joined to its pins, and the new cell is removed again.
+* A carry-save loop net of a biquad (the fan-in of ``state_s``) that gains new loads and has less than 0.3 ns of setup to ``state_s`` on the estimate is mended from spares: its new loads move behind a free spare buffer where one stands nearer the driver than half the way to the loads, and otherwise the cone gate that reads it moves to one of the three nearest free spares of its cell beside the driver, kept only where the channel's worse of loop and ``round_up`` setup improves.
 * A new register takes the clocked spare flop of its channel (``spare_ck_ch0_0``, ``spare_ck_ch1_0``), which stands on the leaf of the biquad output register behind the same gate and already sits in a scan chain.
   The register's loads join that flop's output net, so no clock sink is added and the scan order stays.
 * The stage fails if any cell was added, removed, moved or resized, and writes the changed nets (every net whose pins changed, the spare groups' tie nets included) with their wiring removed.
 * ``flow/eco_metal_route.tcl`` routes only those nets on met1 to met3.
   OpenROAD's ECO router moves neighbouring wires and clock trunks even where they are fixed, so the routing runs in a scratch session read from the DEF, in which every other net is made special wiring with its routed shapes as special boxes.
   The new wiring is then copied onto the changed nets of the original database, and the stage proves that every other net's wiring, the components and the special nets are unchanged by comparing the DEF of its input and output (``flow/eco_metal_compare.py``).
-  It fails on a routing violation, an antenna violation on a changed net, or a changed net with a shape on met4 or above.
+  The scratch route stops after 40 iterations, so that the stage ends in under an hour.
+  It fails on a routing violation, an antenna violation on a changed net, or a changed net with a shape on met4 or above, and names each violation that lies at a spare pin.
 
 Sign-off holds the change to base layers by ``[frozen]`` in ``signoff/jig_eco_ab_metal.toml`` (run in the ECO B copy with ``-D flow=build/metal``): base layers, ports, pins, pin order, outline and clock tree with no exception, met4, via3, met5 and via4 unchanged, and goals of no cell added, removed, resized or moved.
 Sign-off's added-cell figure is zero by construction, so ``make spare-use-check`` counts the spare cells that the change took, at most 300, and fails on any added, removed or moved cell (its bad run adds one cell to the final list).

@@ -133,6 +133,32 @@ The ECO stage now puts a new register only into the shortest chains, and both EC
 The word clock skew of the dev base sits exactly at the 250 ps limit (earliest ``u_channel1/g_tone[0].u_tone/mag_e3[8]``, latest ``u_channel1/u_biquad/partial_p[3]``), and the ECOs' rerouting moves it a few ps over.
 The balance pads in steps of one clkbuf_2 (about 0.23 ns), so a branch early by less than 0.18 ns is left as it is; that step is what limits it.
 
+We tried a finer step on the same routed tree (``make base`` again from the dev run's routed database, commit 36c4ebd).
+After padding, each leaf cell that drives only sinks was made one or two sizes smaller where that took up its lead without passing the latest sink, timed on sign-off's SPEF with the leaf's output slew held under 0.45 ns at ss, and leaves with one or two sinks that no size slowed got one more pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Balance
+     - Planned spread
+     - Skew at ss (clock check)
+     - Sign-off
+   * - pads alone (dev base)
+     - 0.228 ns
+     - 0.250 ns
+     - ``SIGNOFF PASS``
+   * - pads, 136 leaves smaller, 4 extra pads
+     - 0.210 ns
+     - 0.230 ns (on the repaired database's SPEF)
+     - ``SIGNOFF FAIL``: clocks, 293 ps of slew at tt on ``u_channel1/u_biquad/u1[9]``, 487 of 1,732 clock pins over 150 ps
+   * - leaf slew capped at the worst leaf as built (0.220 ns), 73 leaves smaller, 6 extra pads
+     - 0.223 ns
+     - not run
+     - not run
+
+Most early leaves are clock gates with one to three sinks, where a smaller cell is hardly slower, so only the slew that sign-off bars buys the step.
+The release keeps the pads alone (18b027a), and the ECO skew misses stay listed.
+
 Metal-only ECO B
 ================
 
@@ -149,6 +175,10 @@ Metal-only ECO B
      - as 1, then each ``round_up`` cone gathered on its loop island and improved by moves and swaps that shorten its nets; spares with a pin under held met1 count 50 um further
      - setup -0.24 ns on the estimate, now on ``u_channel0/u_biquad/state_s`` (the loop taps), worst ``round_up`` input +0.39 ns; 269 spares taken, each kind with at least twice its take within 150 um; the scratch route did not converge (2,964 violations after the first iteration, 326 after 10, 62 after 30, 61 after 39, stopped after 75 minutes)
 
+   * - 3 (dev base plus A, trial at 4 threads)
+     - as 2, with spares that have no room for a contact beside the held met1 left out (308 of 4,511, against 2,152 marked by attempt 2's test on the same database), and the loop taps under 0.3 ns mended from spares (one tap behind a spare buffer, four cone gates moved beside their drivers); the scratch route stopped after 40 iterations
+     - setup +0.105 ns on the estimate (channel 0 loop -0.245 to +0.340 ns, ``round_up`` +0.534 ns; channel 1 loop +0.347 ns), 270 spares taken; 31 violations left at the cap after 53 minutes (18 shorts, 13 spacing), 30 of them in channel 1's loop island, many against the rerouted tie net ``spare_i1_0_lo``
+
 Both figures of setup are the ECO stage's own timing: sign-off's SPEF for the unchanged nets and placement estimates for the changed ones, which read routed wires light.
 No metal-only database has been written, so none has been signed off, and ``make spare-use-check`` and ``make mask-check`` have not run on one.
 
@@ -157,9 +187,13 @@ The loop islands and the gathering of each cone on its island cut the cone's wir
 What is left is the loop itself: the taps on the carry-save nets now reach the island, and the state registers lose 1.18 ns against the base's 0.936 ns of reserve.
 The islands also sit where the held wiring is densest, and 2,154 of the 4,511 spares have a signal pin under another net's met1 (``flow/eco_spare_access.py``, a conservative test that also marks pins with room for a contact); routed there with every other net held, the changed nets left shorts and spacing errors at those pins.
 
-A third attempt is still to be made before the fallback of the plan applies.
-Its candidates are spare buffers between the loop drivers and their taps, islands placed beside the loop rather than in its middle, and routing blockages that keep the held met1 off the island spares' pins in the base.
-Until then the hand-off keeps the ordinary ECO B, and ``make eco-ab-metal`` stays a listed miss (``signoff/pending``).
+Attempt 3 took the two causes that attempt 2 left.
+A finer pin-access test left out only the spares where no contact fits, and the loop taps were mended where they cost setup, which met the estimate on both channels.
+Only one tap found a spare buffer nearer its driver than its loads (the loop repeater groups stood 108 to 258 um from the channel 0 drivers that mattered), so the other taps were mended by moving the reading gate.
+The route came closer (31 violations against 61) but not clean, and what is left sits in channel 1's island, where the tie net of a group is routed again beside held clock and signal wiring.
+The pin-access test did not predict which spares fail: about half the taken spares and about half the failing ones have held met1 over a pin.
+So the limit is now the wiring density in the island, not pin access.
+Untried candidates for a next change are keeping each tie net's wiring and cutting only the branches to the freed pins, spreading the channel 1 cone over less wired groups, and islands placed beside the loop with met1 kept free over their pins in the base.
 
 What failed or went unchecked
 =============================
