@@ -182,7 +182,7 @@ Review of the release 1.2 plan
 ==============================
 
 The spare pool and the metal-only ECO B were reviewed by reading the release 1.1 records, floorplan notes, ECO scripts and the ss Liberty, with no run.
-Release 1.2 is not yet declared; the runs named here are the development runs of ``runs/spares_1_2.rst``.
+The runs named here are the release run of release 1.2 at 18b027a (``runs/release_1_2.rst``) and the development runs before it (``runs/spares_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -197,24 +197,24 @@ Release 1.2 is not yet declared; the runs named here are the development runs of
      - serious
      - A spare flop joined to a leaf by metal makes that leaf 14 to 46 ps later, and a metal-only change can add no clock cell, with 8 ps of skew margin left.
      - Two clocked spare flops stand on each biquad output register's leaf, inserted before the stitch, so the tree is balanced with them and ECO B's ``round_up`` registers use them.
-     - Clock check on every database (skew, insertion, offsets), ``[frozen]`` clock tree with no exception in ``signoff/jig_eco_ab_metal.toml``. The dev base reads 0.250 ns of skew and its ECOs 0.253 and 0.258 ns, so the skew target is open.
+     - Clock check on every database (skew, insertion, offsets), ``[frozen]`` clock tree with no exception in ``signoff/jig_eco_ab_metal.toml``. In the release run the base reads 0.250 ns of skew and its ECOs 0.253 and 0.258 ns, so the skew target is open; the clocked spares were not used, because the metal-only ECO B was not handed over.
    * - MR-2
      - serious
      - The rounding logic reads the biquad's carry-save loop nets, and spares stand where the grid put them.
      - A reserve of 0.3 ns into the biquad state registers in the guard band and the ECO reserve check, loop repeaters and a loop island of spares at each biquad.
-     - ``make post-check`` on the base (0.936 ns into ``state_s`` on the dev base); setup on the metal-only ECO B, which the loop taps still miss by 0.24 ns on the estimate of attempt 2
+     - ``make post-check`` on the base (0.936 ns into ``state_s``); setup on the metal-only ECO B, which attempt 3 meets on the ECO stage's estimate (+0.105 ns, loop +0.340 ns) in the release run, with no routed figure
    * - MR-3
      - serious
      - ECO B took and3, and4 and and4_2 cells that the planned mix lacked, and sign-off counts no spare that a metal-only change takes.
      - The mix takes the cell types of the release 1.1 patch and is sized so that each kind holds twice ECO B's take within 150 um of its cells; ``make spare-use-check`` counts the spares taken, at most 300.
-     - ``reports/eco_spares.txt`` of the ECO B stage (every kind at least twice on the dev base plus A); ``make spare-use-check`` with its bad run ``make spare-use-check-bad``
+     - ``reports/eco_spares.txt`` of the ECO B stage (270 spares taken, every kind at least twice within 150 um in the release run); ``make spare-use-check`` with its bad run ``make spare-use-check-bad``, which in the release run counts 0 spares taken by ECO A and by the ordinary ECO B and has no metal-only database to count
    * - MR-4
      - serious
      - The ECO router moves neighbouring wires and clock trunks and the ECO stage replaces the fill, while a metal-only change must keep the base layers.
      - Only the changed nets are routed, on met1 to met3, in a scratch session with every other net held as special wiring, and spliced back; the fill stays.
-     - The held-wiring comparison of ``flow/eco_metal_route.tcl``; ``[frozen]`` base layers and layers met4 to via4 in ``signoff/jig_eco_ab_metal.toml``; ``make mask-check``, seen to fail on release 1.1's ordinary ECO B
+     - The held-wiring comparison of ``flow/eco_metal_route.tcl``; ``[frozen]`` base layers and layers met4 to via4 in ``signoff/jig_eco_ab_metal.toml``; ``make mask-check``, seen to fail on the ordinary ECO B of releases 1.1 and 1.2. None of these ran on a metal-only database, because the scratch route did not come out clean.
    * - MR-5
      - serious
      - The stitcher chains every scan flop, so tied spares would break the chains, and after the stitch the checks fail on unchained or unclocked flops.
      - Unclocked spares go in after the stitch; the stitcher, the floorplan check and the clock check leave a spare flop out only with clock, data, scan input and scan enable tied low.
-     - ``make stitch-check-bad``, ``make floorplan-check-fault`` and ``make clock-check-spare-bad``, each failing on a spare with its scan enable untied; scan shift simulation on the final netlists
+     - ``make stitch-check-bad``, ``make floorplan-check-fault`` and ``make clock-check-spare-bad``, each failing on a spare with its scan enable untied (the first two in ``.ci/run`` at 18b027a); scan shift simulation on the three release netlists

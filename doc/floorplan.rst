@@ -472,8 +472,8 @@ Within 150 um of the cells that ECO B connects to, each kind must hold at least 
 The islands exist because each ``round_up`` cone is some 14 gates deep behind the biquad loop: spread over the grid, its gates hopped between groups at every level (section "Metal-only changes" of ``doc/eco.rst`` and ``runs/spares_1_2.rst``).
 The general mix adds buffers and inverters of two strengths for repeaters, a delay cell for hold, a multiplexer, a flop and antenna diodes.
 
-On the release 1.2 development base the pool holds 4,511 spares and 204 tie cells, 30,656 um2 or 1.02% of the core, and every placed cell lies within 98.8 um of a group (``runs/spares_1_2.rst``).
-The first picture shows it over the placed cells (``make spares-image``), the second the 269 spares that the metal-only ECO B of the development runs took, most of them on the two loop islands.
+On the release 1.2 base the pool holds 4,511 spares and 204 tie cells, 30,656 um2 or 1.02% of the core, and every placed cell lies within 98.8 um of a group (``runs/spares_1_2.rst``, ``runs/release_1_2.rst``).
+The first picture shows it over the placed cells of the release base (``make spares-image``), the second the 270 spares that the third attempt at a metal-only ECO B took in the release run, most of them on the two loop islands, drawn from that stage's patched database before its route, which did not come out clean.
 
 .. image:: images/jig_spares.png
    :width: 600

@@ -6,9 +6,10 @@ Waiuku-JIG integration notes
 Every signal pin is on met3 at the west or east edge, and the supply pins are met5 straps that run across the block.
 The delay-line drivers abut the east edge, and the clock, resets, AXI4-Lite port, sequencer inputs and test pins enter at the west edge.
 Port behaviour and the register map are given in the interface notes, and the port budgets are derived in the timing constraints.
-Release 1.1 replaces release 1.0 (commit e66d24a) with a new clock tree and the clocks of the unused SRAM ports tied off, which moves the clock latency that the chip level is timed against (see Clocks).
-Its databases come from the release run of ``make signoff`` at 95034d2 (``runs/release_1_1.rst``).
-Clock figures are from the base of the run at bddd7fd (``runs/clock_tree_1_1.rst``, run 4), whose flow is that of the release commit and whose sign-off figures the release base repeats exactly, and the rest from release 1.0's base4, where the pins and outline are the same and the figure was not measured again.
+Release 1.2 replaces release 1.1 (commit 95034d2) with a base that carries a pool of spare cells for the next stepping, which moves the ``cfg_clk`` latency that the chip level is timed against (see Clocks).
+Its databases come from the release run of ``make signoff`` at 18b027a (``runs/release_1_2.rst``).
+Release 1.1 replaced release 1.0 (commit e66d24a) with a new clock tree and the clocks of the unused SRAM ports tied off.
+Figures marked release 1.1 are from the base of the run at bddd7fd (``runs/clock_tree_1_1.rst``, run 4), and the rest from release 1.0's base4, where the pins and outline are the same and the figure was not measured again.
 
 Outline and pins
 ================
@@ -125,76 +126,77 @@ Timing was closed with 0.364 ns of setup and 0.05 ns of hold uncertainty on ``cl
 The jitter of the clock delivered to the pin must fit in them.
 Every input was timed as driven by a ``sky130_fd_sc_hd__buf_4``, and every west output with 20 fF.
 
-Clock arrival after the ``clk`` pin edge, functional mode, without derates (base databases of bddd7fd and of the release 1.0 clean run, ``make clock-check`` on sign-off's SPEF):
+Clock arrival after the ``clk`` pin edge, functional mode, without derates (release 1.2 base and the base of bddd7fd for release 1.1, ``make clock-check`` on sign-off's SPEF):
 
 .. list-table::
    :header-rows: 1
 
    * - Point
+     - Release 1.2, ss (ns)
+     - Release 1.2, ff (ns)
      - Release 1.1, ss (ns)
      - Release 1.1, ff (ns)
-     - Release 1.0, ss (ns)
-     - Release 1.0, ff (ns)
    * - word clock registers, mean (skew)
+     - 3.008 (0.250)
+     - 1.106 (0.104)
      - 3.024 (0.238)
      - 1.103 (0.096)
-     - 4.132 (0.476)
-     - 1.537 (0.144)
    * - configuration registers, mean (skew)
+     - 3.154 (0.193)
+     - 1.107 (0.081)
      - 2.964 (0.163)
      - 1.044 (0.071)
-     - 4.028 (0.167)
-     - 1.449 (0.067)
    * - divide-by-two register
+     - 0.378
+     - 0.141
      - 0.338
      - 0.125
-     - 0.828
-     - 0.305
 
 In the shift mode ``test_mode`` bypasses the divider, so the configuration registers take ``clk`` through the test clock mux and the two-level ``cfg_clk`` tree alone.
-They then arrive 0.405 ns before the word clock registers' mean at ss in release 1.1 (rebuild of bddd7fd, ``make clock-check``) and 0.611 ns before it on the release 1.2 development base, against the 300 ps that the functional mode keeps.
-Scan shift runs at 25 MHz and sign-off binds it by hold (+0.041 ns at ff in release 1.1), so the offset is reported and not held to 300 ps there.
+They then arrive 0.611 ns before the word clock registers' mean at ss in release 1.2 and 0.405 ns before it in release 1.1 (rebuild of bddd7fd), against the 300 ps that the functional mode keeps.
+Scan shift runs at 25 MHz and sign-off binds it by hold (+0.052 ns at ff in release 1.2, +0.041 ns in release 1.1), so the offset is reported and not held to 300 ps there.
 
-Release 1.1 moves the word clock 1.11 ns earlier at ss and 0.43 ns earlier at ff, so every ``dl_`` output changes earlier after the ``clk`` pin edge, the ``seq_`` inputs are sampled earlier, and ``cfg_clk_o`` leaves earlier.
-The chip level must be timed again with the release 1.1 views before they replace release 1.0's.
-The Liberty models of the hand-off views give these figures (``make views``, port report against ``runs/reports/views_ports_release_1_0.txt``):
+Release 1.1 moved the word clock 1.11 ns earlier at ss and 0.43 ns earlier at ff than release 1.0.
+Release 1.2 keeps the word clock within 0.02 ns of release 1.1, and the ``cfg_clk`` tree, now balanced with the spare pool in place, comes 0.19 ns later at ss, which moves ``cfg_clk_o`` with it.
+The chip level must be timed again with the release 1.2 views before they replace release 1.1's.
+The Liberty models of the hand-off views give these figures (``make views`` in the release runs):
 
 .. list-table::
    :header-rows: 1
 
    * - Arc of the model
+     - Release 1.2, ss (ns)
      - Release 1.1, ss (ns)
-     - Release 1.0, ss (ns)
+     - Release 1.2, ff (ns)
      - Release 1.1, ff (ns)
-     - Release 1.0, ff (ns)
    * - ``clk`` to ``dl_*``, 10 fF (66 pins, range)
+     - 4.107 to 5.078
      - 4.135 to 5.162
-     - 4.945 to 6.254
+     - 1.488 to 1.831
      - 1.482 to 1.836
-     - 1.812 to 2.254
    * - ``seq_*`` setup, range
+     - -0.957 to -0.724
      - -1.038 to -0.776
-     - -2.290 to -2.038
+     - -0.427 to -0.384
      - -0.448 to -0.397
-     - -0.938 to -0.890
    * - ``seq_*`` hold, range
+     - 0.944 to 1.037
      - 0.998 to 1.118
-     - 2.262 to 2.370
+     - 0.424 to 0.441
      - 0.437 to 0.463
-     - 0.929 to 0.952
    * - ``cfg_clk_o`` rise, 20 fF
+     - 3.448
      - 3.244
-     - 4.304
+     - 1.221
      - 1.152
-     - 1.556
    * - ``clk`` insertion in the model (rise, max)
+     - 2.968
      - 2.999
-     - 4.242
+     - 1.100
      - 1.110
-     - 1.600
 
 The models carry no arcs for the AXI4-Lite ports, because those are timed against ``cfg_clk_o``, which the block generates on its test clock mux; their budgets below hold as they are.
-The release 1.1 figures of this table come from the views of the bddd7fd base, written by ``make views``.
+The release 1.2 figures come from the views of the release run's base, and the release 1.1 figures from the views of the bddd7fd base.
 
 ``cfg_clk_o`` is taken from the leaf of the AXI4-Lite register nearest the forwarding buffer, and reached the pin 0.34 ns after the configuration registers' mean at ss in base4.
 A late forwarded clock costs the AXI4-Lite inputs that time and gives it to the outputs, so the inputs are the tighter side.
@@ -204,7 +206,7 @@ AXI4-Lite budgets against ``cfg_clk_o``, each half the ``cfg_clk`` period:
 * The master's outputs must be valid at the block pins 12.121 ns after the ``cfg_clk_o`` edge that launched them, and may change right after the next edge.
 * The block's outputs are valid 12.121 ns before the next ``cfg_clk_o`` edge and do not change before that edge.
 
-Port slack in the functional mode (release 1.0, base4, sign-off timing), kept for reference; release 1.1 passes the same budgets in sign-off:
+Port slack in the functional mode (release 1.0, base4, sign-off timing), kept for reference; releases 1.1 and 1.2 pass the same budgets in sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -446,10 +448,11 @@ Spare cells for the next stepping
 ---------------------------------
 
 From release 1.2 the base carries a pool of spare cells for a metal-only change after tapeout (``doc/floorplan.rst``, Spare cells; ``doc/eco.rst``, Metal-only changes).
-On the release 1.2 development base it holds 4,511 spares and 204 tie cells: 513 inv_1, 428 nand2_1, 420 nor2_1, 376 xor2_1, 198 xnor2_1, 190 and2_1, 170 and3_1, 85 each of and4_1 and and4_2, 87 to 113 each of nand3_1, nand4_1, nor3_1, nor4_1, o22ai_1, o2111ai_1, o31ai_1, a21oi_1, o21ai_0, o2bb2ai_1, a311oi_1, inv_4, buf_2, buf_6, mux2_1, or2_1 and dlygate4sd3_1, 210 diode_2 and 109 sdfxtp_1, four of them clocked.
-``checks/spares/spare_pool.py`` lists them by cell and by the unit of the nearest placed cell; on that base the free spares lie beside the biquads (1,514), tones (791), noise generators (588), linearizers (399), configuration registers (253), channel control and E5 sums (173), modulators (63) and AXI4-Lite slave (15), and 715 in the empty bands.
+The release 1.2 base holds 4,511 spares and 204 tie cells: 513 inv_1, 428 nand2_1, 420 nor2_1, 376 xor2_1, 198 xnor2_1, 190 and2_1, 170 and3_1, 85 each of and4_1 and and4_2, 87 to 113 each of nand3_1, nand4_1, nor3_1, nor4_1, o22ai_1, o2111ai_1, o31ai_1, a21oi_1, o21ai_0, o2bb2ai_1, a311oi_1, inv_4, buf_2, buf_6, mux2_1, or2_1 and dlygate4sd3_1, 210 diode_2 and 109 sdfxtp_1, four of them clocked.
+``checks/spares/spare_pool.py`` lists them by cell and by the unit of the nearest placed cell; on the release 1.2 base the free spares lie beside the biquads (1,514), tones (791), noise generators (588), linearizers (399), configuration registers (253), channel control and E5 sums (173), modulators (63) and AXI4-Lite slave (15), and 715 in the empty bands.
 Only the four clocked spares (``spare_ck_ch0_*``, ``spare_ck_ch1_*``, beside the biquad output registers) can become registers without a change to the clock tree; another spare flop joined to a leaf by metal makes that leaf 14 to 46 ps later at ss, with no clock cell to recover it.
-The metal-only ECO B of the development runs takes 269 spares and is not signed off (``runs/spares_1_2.rst``); the pool is reported after ECO B once it is.
+ECO A and the handed-over ECO B are ordinary changes and take no spare, so the whole pool is left in all three databases.
+The metal-only ECO B took 270 spares in its third attempt and did not route clean, so it is not handed over (``runs/release_1_2.rst``).
 
 Known limits
 ============

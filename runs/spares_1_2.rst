@@ -4,7 +4,7 @@ Spare pool and metal-only ECO B, release 1.2 runs
 
 Release 1.2 puts a pool of spare cells into the base and builds ECO B from it as a metal-only change (plan, section "Release 1.2: spare cells and ECO B as a metal-only change").
 These are the development runs of that work, on 8 threads from the flow's stages, not a release run.
-Release 1.2 is not declared: no ``make signoff`` from an empty ``build/`` has been run on this flow.
+The release run at 18b027a (``runs/release_1_2.rst``) repeats the dev base, ECO A and the ordinary ECO B in every sign-off figure.
 
 Runs
 ====
@@ -157,6 +157,7 @@ After padding, each leaf cell that drives only sinks was made one or two sizes s
      - not run
 
 Most early leaves are clock gates with one to three sinks, where a smaller cell is hardly slower, so only the slew that sign-off bars buys the step.
+Making the latest leaves larger was tried on the plan alone and gained at most 0.008 ns (two clkbuf_8 leaves to clkbuf_16), because the latest leaves are already at their largest size.
 The release keeps the pads alone (18b027a), and the ECO skew misses stay listed.
 
 Metal-only ECO B
@@ -198,9 +199,8 @@ Untried candidates for a next change are keeping each tie net's wiring and cutti
 What failed or went unchecked
 =============================
 
-* No release run: ``make signoff`` from an empty ``build/`` and ``.ci/run`` in a fresh clone of a release commit were not run for release 1.2. ``.ci/run`` passed in fresh clones of 45c7e36 and cb2822f with an empty ``build/`` and ``HOME`` (its ``make ci`` with the new floorplan, stitch and fault checks).
+* These are development runs; the release run and what it left open are in ``runs/release_1_2.rst``.
 * The word clock skew of the ECO databases is over 250 ps (section above), so the clock check fails on them.
-* The metal-only ECO B misses setup on the estimate and does not route clean; it has no sign-off run.
-* The views of the release 1.2 databases were not written, and the latency and port timing table of the integration notes still gives release 1.1's figures.
+* The metal-only ECO B meets setup only on the ECO stage's estimate and does not route clean; it has no sign-off run.
 * The trial base's ECO B ran on the finished database before repair, with its own parasitics, not on base plus A.
-* The pictures of the spare pool come from the dev base and from the metal-only ECO B stage's patched database (``make spares-image`` with ``IMAGE_DB`` set to ``build/eco_ab/work/metal/eco_spares.odb``), not from a signed-off database.
+* The picture of the spares that ECO B took comes from the metal-only ECO B stage's patched database (``make spares-image`` with ``IMAGE_DB`` set to ``build/eco_ab/work/metal/eco_spares.odb``), not from a signed-off database.

@@ -424,6 +424,60 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 61 violations left after 39 router iterations
      - 269 spares
      - Spare pool and metal-only ECO B, release 1.2 runs
+   * - 1.2 dev: metal-only ECO B, attempt 3 (trial, 4 threads)
+     - spares taken, scratch route capped at 40 iterations
+     - +0.105 at ss on the ECO stage's estimate
+     - 
+     - 
+     - 
+     - 31 violations left at the cap
+     - 270 spares
+     - Spare pool and metal-only ECO B, release 1.2 runs
+   * - 1.2 dev: finer clock balance (36c4ebd)
+     - repaired base with 136 leaves made smaller; whole sign-off run
+     - +0.130 at ss in sign-off
+     - 0
+     - +0.050
+     - 0
+     - word clock skew 0.230 ns; clocks failed (293 ps of clock pin slew at tt, 487 pins over 150 ps)
+     - 344,693 um2 of cells; 56.52 mW
+     - Spare pool and metal-only ECO B, release 1.2 runs
+   * - release 1.2: base (18b027a, from an empty build/)
+     - base database, GDS; whole sign-off run, --release and --record
+     - +0.106 at ss in sign-off
+     - 0
+     - +0.052 (every mode and corner)
+     - 0
+     - 0 DRC, LVS clean; ``SIGNOFF PASS``; skew 0.250 ns
+     - 345,325 um2 of cells, 58,410 placed, 52.1%; 56.77 mW
+     - Release 1.2
+   * - release 1.2: eco_a
+     - patched, routed, repaired, GDS; whole sign-off run, --release and --record
+     - +0.105 at ss in sign-off
+     - 0
+     - +0.053
+     - 0
+     - 0 DRC, LVS clean; 207 cells added, none moved, no spare taken; ``SIGNOFF PASS``; skew 0.253 ns (missed)
+     - 346,521 um2 of cells; 56.81 mW
+     - Release 1.2
+   * - release 1.2: eco_ab, ordinary ECO B
+     - patched, routed, repaired, GDS; whole sign-off run, --release and --record
+     - +0.104 at ss in sign-off
+     - 0
+     - +0.053
+     - 0
+     - 0 DRC, LVS clean; 270 cells added, none moved, no spare taken; ``SIGNOFF PASS``; skew 0.258 ns (missed)
+     - 348,114 um2 of cells; 56.84 mW
+     - Release 1.2
+   * - release 1.2: metal-only ECO B, attempt 3
+     - spares taken, scratch route capped at 40 iterations (8 threads, 36 minutes)
+     - +0.105 at ss on the ECO stage's estimate
+     - 
+     - 
+     - 
+     - 31 violations left at the cap (18 shorts, 13 spacing), 30 in channel 1's loop island; no database
+     - 270 spares
+     - Release 1.2
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 
