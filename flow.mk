@@ -168,12 +168,14 @@ stream-gds:
 # estimates are lighter than the parasitics that sign-off times. The result goes to its own folder.
 # Like the stages, it reruns when the content of its inputs changes, not on their dates. Clock nets
 # that the router took round the SRAM pin fields get a second driver first, in a session of their own.
+# After the setup repair, which sizes registers on the leaves, the pads ahead of the earliest word
+# clock leaves are sized to raise them (flow/clock_trim.tcl), before the hold repair.
 REPAIR_DIR := $(FLOW_DIR)/repair
 
 repair: $(REPAIR_DIR)/results/6_final.gds
 
 $(STAMP_DIR)/repair.sha: $(FLOW_DIR)/results/6_final.odb $(FLOW_DIR)/results/6_final.gds flow/clock_split.tcl \
-  flow/clock_balance.tcl flow/route_repair.tcl \
+  flow/clock_balance.tcl flow/route_repair.tcl flow/clock_trim.tcl \
   flow/hold_repair.tcl $(STAGE_SETUP) constraints/jig_shift.sdc signoff/jig.toml FORCE
 	$(stamp)
 
@@ -190,6 +192,9 @@ $(REPAIR_DIR)/results/6_final.odb: $(STAMP_DIR)/repair.sha
 	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --only parasitics --out build/signoff/pre_repair
 	REPAIR_SPEF_DIR=build/signoff/pre_repair/parasitics FLOW_DIR=$(REPAIR_DIR) \
 	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/route_repair.log -exit flow/route_repair.tcl
+	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --only parasitics --out build/signoff/pre_trim
+	REPAIR_SPEF_DIR=build/signoff/pre_trim/parasitics FLOW_DIR=$(REPAIR_DIR) \
+	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/clock_trim.log -exit flow/clock_trim.tcl
 	$(SIGNOFF) run signoff/jig.toml -j $(THREADS) -D flow=$(REPAIR_DIR) --only parasitics --out build/signoff/pre_hold
 	REPAIR_SPEF_DIR=build/signoff/pre_hold/parasitics REPAIR_MODE=func FLOW_DIR=$(REPAIR_DIR) \
 	  $(OPENROAD) -no_init -log $(REPAIR_DIR)/hold_repair_func.log -exit flow/hold_repair.tcl
