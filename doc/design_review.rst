@@ -182,7 +182,7 @@ Review of the release 1.2 plan
 ==============================
 
 The spare pool and the metal-only ECO B were reviewed by reading the release 1.1 records, floorplan notes, ECO scripts and the ss Liberty, with no run.
-The runs named here are the release run of release 1.2 at 18b027a (``runs/release_1_2.rst``) and the development runs before it (``runs/spares_1_2.rst``).
+The runs named here are the release run of release 1.2 at b6bd0ca (``runs/release_1_2.rst``), the first release 1.2 run at 18b027a recorded there, and the development runs before them (``runs/spares_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -197,12 +197,12 @@ The runs named here are the release run of release 1.2 at 18b027a (``runs/releas
      - serious
      - A spare flop joined to a leaf by metal makes that leaf 14 to 46 ps later, and a metal-only change can add no clock cell, with 8 ps of skew margin left.
      - Two clocked spare flops stand on each biquad output register's leaf, inserted before the stitch, so the tree is balanced with them and ECO B's ``round_up`` registers use them.
-     - Clock check on every database (skew, insertion, offsets), ``[frozen]`` clock tree with no exception in ``signoff/jig_eco_ab_metal.toml``. In the release run the base reads 0.250 ns of skew and its ECOs 0.253 and 0.258 ns, so the skew target is open; the clocked spares were not used, because the metal-only ECO B was not handed over.
+     - Clock check on every database (skew, insertion, offsets), ``[frozen]`` clock tree with no exception in ``signoff/jig_eco_ab_metal.toml``. In the release run the base reads 0.229 ns of skew and its ECOs 0.233 and 0.237 ns, after the clock trim (the first run at 18b027a read 0.250, 0.253 and 0.258 ns); the clocked spares were not used, because the metal-only ECO B was not handed over.
    * - MR-2
      - serious
      - The rounding logic reads the biquad's carry-save loop nets, and spares stand where the grid put them.
      - A reserve of 0.3 ns into the biquad state registers in the guard band and the ECO reserve check, loop repeaters and a loop island of spares at each biquad.
-     - ``make post-check`` on the base (0.936 ns into ``state_s``); setup on the metal-only ECO B, which attempt 3 meets on the ECO stage's estimate (+0.105 ns, loop +0.340 ns) in the release run, with no routed figure
+     - ``make post-check`` on the base (0.936 ns into ``state_s``); setup on the metal-only ECO B, which attempt 3 meets on the ECO stage's estimate (+0.105 ns, loop +0.339 ns) in the release run, with no routed figure
    * - MR-3
      - serious
      - ECO B took and3, and4 and and4_2 cells that the planned mix lacked, and sign-off counts no spare that a metal-only change takes.
@@ -217,4 +217,4 @@ The runs named here are the release run of release 1.2 at 18b027a (``runs/releas
      - serious
      - The stitcher chains every scan flop, so tied spares would break the chains, and after the stitch the checks fail on unchained or unclocked flops.
      - Unclocked spares go in after the stitch; the stitcher, the floorplan check and the clock check leave a spare flop out only with clock, data, scan input and scan enable tied low.
-     - ``make stitch-check-bad``, ``make floorplan-check-fault`` and ``make clock-check-spare-bad``, each failing on a spare with its scan enable untied (the first two in ``.ci/run`` at 18b027a); scan shift simulation on the three release netlists
+     - ``make stitch-check-bad``, ``make floorplan-check-fault`` and ``make clock-check-spare-bad``, each failing on a spare with its scan enable untied (the first two in ``.ci/run`` at b6bd0ca); scan shift simulation on the three release netlists

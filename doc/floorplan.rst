@@ -353,6 +353,7 @@ It goes on from the earliest register up and stops at the first one whose leaf h
 It also tries the clock buffers and pads ahead of the latest register one size up, for a size that lowers the latest register without taking any register under the earliest; on that base none did.
 The changed nets are routed again.
 On a copy of that base (trial, not a release run) it sized two pads and the clock check on sign-off's new extraction gave 0.229 ns in place of 0.250, with the earliest register a channel 0 modulator register on a leaf without a pad.
+In the release run at b6bd0ca the trim sized the same two pads (clkbuf_2 to clkbuf_4 ahead of ``u_channel1/g_tone[0].u_tone/mag_e3[8]``, to clkbuf_1 ahead of ``u_channel0/u_biquad/u1[9]``), and the clock check gave 0.229, 0.233 and 0.237 ns on the base, ECO A and ECO B (``runs/release_1_2.rst``).
 
 In ``shift`` the test clock mux passes ``clk`` from the port buffer, so the configuration registers are clocked earlier by the divider's path, and ``flow/cts_shift.tcl`` repairs hold again with the shift constraints.
 After the tree the SDC is read again with ``clock_tree_built`` set, so the port budgets count from the registers' mean arrival.

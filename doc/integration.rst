@@ -7,7 +7,7 @@ Every signal pin is on met3 at the west or east edge, and the supply pins are me
 The delay-line drivers abut the east edge, and the clock, resets, AXI4-Lite port, sequencer inputs and test pins enter at the west edge.
 Port behaviour and the register map are given in the interface notes, and the port budgets are derived in the timing constraints.
 Release 1.2 replaces release 1.1 (commit 95034d2) with a base that carries a pool of spare cells for the next stepping, which moves the ``cfg_clk`` latency that the chip level is timed against (see Clocks).
-Its databases come from the release run of ``make signoff`` at 18b027a (``runs/release_1_2.rst``).
+Its databases come from the release run of ``make signoff`` at b6bd0ca (``runs/release_1_2.rst``), which adds a trim of the word clock tree to the first release 1.2 run at 18b027a.
 Release 1.1 replaced release 1.0 (commit e66d24a) with a new clock tree and the clocks of the unused SRAM ports tied off.
 Figures marked release 1.1 are from the base of the run at bddd7fd (``runs/clock_tree_1_1.rst``, run 4), and the rest from release 1.0's base4, where the pins and outline are the same and the figure was not measured again.
 
@@ -137,8 +137,8 @@ Clock arrival after the ``clk`` pin edge, functional mode, without derates (rele
      - Release 1.1, ss (ns)
      - Release 1.1, ff (ns)
    * - word clock registers, mean (skew)
-     - 3.008 (0.250)
-     - 1.106 (0.104)
+     - 3.009 (0.229)
+     - 1.106 (0.094)
      - 3.024 (0.238)
      - 1.103 (0.096)
    * - configuration registers, mean (skew)
@@ -411,7 +411,7 @@ For base4 it is run as ``make views VIEWS_FINAL=build/base4/repair/results/6_fin
 * Each SDC is written by the timer after it has read the project constraints with the clock tree built, so the port budgets name the register pins they count from. It sources no file and holds no absolute path.
 * ``make views`` reads every corner back in each mode, and fails on a net left out of the SPEF or an SDC that does not read cleanly.
 
-``make signoff`` wrote and read back the view sets of all three databases of the clean run (``build/views/handoff``, ``handoff_eco_a`` and ``handoff_eco_ab``).
+``make signoff`` wrote and read back the view sets of all three databases of the release 1.2 run (``build/views/handoff``, ``handoff_eco_a`` and ``handoff_eco_ab``).
 
 Engineering changes and software
 ================================
@@ -442,7 +442,7 @@ Neither changes a pin, a port budget or the ``ID`` register.
   While ``NOISE_EN`` is set the biquad output enters the sum rounded to the nearest integer, ties to even, in place of truncated, and the filter state is still truncated.
   Codes can then differ from the base whenever noise is enabled, so expected vectors must come from the reference model with ECO B applied.
 
-Neither ECO database is signed off (both end ``SIGNOFF OPEN``), and their open items are among the limits below.
+Both ECO databases of release 1.2 are signed off (``SIGNOFF PASS`` in the release run and in ``signoff run --release``), and what they leave open is among the limits below.
 
 Spare cells for the next stepping
 ---------------------------------
@@ -463,27 +463,27 @@ Known limits
    * - Item
      - Figure
      - Run
-   * - Clock tree against the plan's targets
-     - word clock register skew 0.476 ns at ss (target 250 ps); the clock-path slew (worst 0.405 ns against 0.5 ns) and the SRAM clock pins (-0.188 to +0.230 ns) meet theirs
-     - clean run base, ``make clock-check``
+   * - ``cfg_clk`` registers in ``shift``
+     - 0.611 ns before the word clock registers' mean at ss, where ``test_mode`` bypasses the divider; the 300 ps is held in ``func`` only, and shift hold (+0.052 ns at ff) binds
+     - release 1.2 base, ``make clock-check``
    * - SRAM timing
      - typical-only model derated by 10% at every corner, so every SRAM path is an estimate
-     - base4, sign-off
+     - release 1.2 base, sign-off
    * - SRAM address and mask pins
-     - held to the 1.5 ns design slew limit in place of the SRAMs' own 0.04 ns, worst ``u_channel0/u_linearizer/u_high/u_macro/addr1[4]`` 1.434 ns at ss
-     - base4, sign-off
+     - held to the 1.5 ns design slew limit in place of the SRAMs' own 0.04 ns, worst ``u_channel0/u_linearizer/u_high/u_macro/addr1[3]`` 1.415 ns at ss
+     - release 1.2 base, sign-off
    * - Power and IR drop
-     - 59.0 mW and 1.18 mV are estimates, with each SRAM taken at 5 mW, activity from a run without cell delays (no glitch power) and a static drop with ideal supplies
-     - base4, sign-off
+     - 56.77 mW at tt on the workload and 0.066% (1.18 mV) of drop are estimates, with each SRAM taken at 5 mW, activity from a run without cell delays (no glitch power) and a static drop with ideal supplies
+     - release 1.2 base, sign-off
    * - DRC and LVS
      - density not checked, the SRAMs checked as black boxes
-     - base4, sign-off
+     - release 1.2 base, sign-off
    * - Proof against the RTL
-     - 32 of 5,542 compare points (noise ``scaled_u`` bits) rest on 20,000 random cycles, and only ``scan_en`` = 0 is compared
-     - base4, sign-off
+     - every output, register, clock, reset and macro input proved, with ``scan_en`` = 0 only; the scan outputs are not compared
+     - release 1.2 base, sign-off
    * - Scan test
      - no ATPG patterns or fault coverage, no SRAM test
      - not run
-   * - Power
-     - 61.2 mW at tt on the workload, an estimate as above
-     - clean run base, sign-off
+   * - Metal-only ECO B
+     - not routed clean after three attempts; ECO B is handed over as an ordinary change, and the spare pool is left whole
+     - release 1.2 run, ``make eco-ab-metal``

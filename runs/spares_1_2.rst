@@ -4,7 +4,7 @@ Spare pool and metal-only ECO B, release 1.2 runs
 
 Release 1.2 puts a pool of spare cells into the base and builds ECO B from it as a metal-only change (plan, section "Release 1.2: spare cells and ECO B as a metal-only change").
 These are the development runs of that work, on 8 threads from the flow's stages, not a release run.
-The release run at 18b027a (``runs/release_1_2.rst``) repeats the dev base, ECO A and the ordinary ECO B in every sign-off figure.
+The first release run at 18b027a (``runs/release_1_2.rst``) repeats the dev base, ECO A and the ordinary ECO B in every sign-off figure; the release run at b6bd0ca adds the clock trim.
 
 Runs
 ====
@@ -158,7 +158,8 @@ After padding, each leaf cell that drives only sinks was made one or two sizes s
 
 Most early leaves are clock gates with one to three sinks, where a smaller cell is hardly slower, so only the slew that sign-off bars buys the step.
 Making the latest leaves larger was tried on the plan alone and gained at most 0.008 ns (two clkbuf_8 leaves to clkbuf_16), because the latest leaves are already at their largest size.
-The release keeps the pads alone (18b027a), and the ECO skew misses stay listed.
+The first release run kept the pads alone (18b027a), and its ECO skew misses were listed.
+The release run at b6bd0ca sizes the pads themselves after the setup repair (``flow/clock_trim.tcl``): a pad drives one clock input, so a clkbuf_1 to clkbuf_16 in its place moves its leaf 0.013 to 0.035 ns later with little slew, and the base came to 0.229 ns and its ECOs to 0.233 and 0.237 ns (``runs/release_1_2.rst``).
 
 Metal-only ECO B
 ================
@@ -200,7 +201,7 @@ What failed or went unchecked
 =============================
 
 * These are development runs; the release run and what it left open are in ``runs/release_1_2.rst``.
-* The word clock skew of the ECO databases is over 250 ps (section above), so the clock check fails on them.
+* The word clock skew of the ECO databases in these runs is over 250 ps (section above), so the clock check fails on them; the release run at b6bd0ca, with the clock trim, passes it.
 * The metal-only ECO B meets setup only on the ECO stage's estimate and does not route clean; it has no sign-off run.
 * The trial base's ECO B ran on the finished database before repair, with its own parasitics, not on base plus A.
 * The picture of the spares that ECO B took comes from the metal-only ECO B stage's patched database (``make spares-image`` with ``IMAGE_DB`` set to ``build/eco_ab/work/metal/eco_spares.odb``), not from a signed-off database.

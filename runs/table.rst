@@ -442,7 +442,7 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - word clock skew 0.230 ns; clocks failed (293 ps of clock pin slew at tt, 487 pins over 150 ps)
      - 344,693 um2 of cells; 56.52 mW
      - Spare pool and metal-only ECO B, release 1.2 runs
-   * - release 1.2: base (18b027a, from an empty build/)
+   * - release 1.2, first run: base (18b027a, from an empty build/)
      - base database, GDS; whole sign-off run, --release and --record
      - +0.106 at ss in sign-off
      - 0
@@ -451,7 +451,7 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 0 DRC, LVS clean; ``SIGNOFF PASS``; skew 0.250 ns
      - 345,325 um2 of cells, 58,410 placed, 52.1%; 56.77 mW
      - Release 1.2
-   * - release 1.2: eco_a
+   * - release 1.2, first run: eco_a
      - patched, routed, repaired, GDS; whole sign-off run, --release and --record
      - +0.105 at ss in sign-off
      - 0
@@ -460,7 +460,7 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 0 DRC, LVS clean; 207 cells added, none moved, no spare taken; ``SIGNOFF PASS``; skew 0.253 ns (missed)
      - 346,521 um2 of cells; 56.81 mW
      - Release 1.2
-   * - release 1.2: eco_ab, ordinary ECO B
+   * - release 1.2, first run: eco_ab, ordinary ECO B
      - patched, routed, repaired, GDS; whole sign-off run, --release and --record
      - +0.104 at ss in sign-off
      - 0
@@ -469,7 +469,7 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 0 DRC, LVS clean; 270 cells added, none moved, no spare taken; ``SIGNOFF PASS``; skew 0.258 ns (missed)
      - 348,114 um2 of cells; 56.84 mW
      - Release 1.2
-   * - release 1.2: metal-only ECO B, attempt 3
+   * - release 1.2, first run: metal-only ECO B, attempt 3
      - spares taken, scratch route capped at 40 iterations (8 threads, 36 minutes)
      - +0.105 at ss on the ECO stage's estimate
      - 
@@ -486,3 +486,39 @@ The RTL changed three times during these runs, which moved the synthesized size 
 The last run is the committed flow on the last RTL edit: 62,736 synthesized cells and 64,195 placed (23,070 taps apart), 49.8% utilization of the core with the macros and taps, two failing endpoints (-0.010 ns, TNS -0.017 ns), 4 slew and 6 capacitance violations, and 4.22 ns of setup slack into the E5 sums.
 The biquad output register keeps only 0.004 ns of the 1.0 ns that ECO B needs.
 The global route estimate was not repeated on this database.
+   * - 1.2 trial: clock trim on a copy of the first run's base (``flow/clock_trim.tcl`` of b6bd0ca)
+     - two pads sized, changed nets routed again; sign-off parasitics and clock check only
+     - 
+     - 
+     - 
+     - 
+     - word clock skew 0.229 ns (0.250 before)
+     - 
+     - Release 1.2
+   * - release 1.2: base (b6bd0ca, from an empty build/)
+     - base database, GDS; whole sign-off run, --release and --record
+     - +0.106 at ss in sign-off
+     - 0
+     - +0.052 (every mode and corner)
+     - 0
+     - 0 DRC, LVS clean; ``SIGNOFF PASS``; skew 0.229 ns
+     - 345,326 um2 of cells, 58,410 placed, 52.1%; 56.77 mW
+     - Release 1.2
+   * - release 1.2: eco_a
+     - patched, routed, repaired, GDS; whole sign-off run, --release and --record
+     - +0.105 at ss in sign-off
+     - 0
+     - +0.053
+     - 0
+     - 0 DRC, LVS clean; 207 cells added, none moved, no spare taken; ``SIGNOFF PASS``; skew 0.233 ns
+     - 346,522 um2 of cells; 56.81 mW
+     - Release 1.2
+   * - release 1.2: eco_ab, ordinary ECO B
+     - patched, routed, repaired, GDS; whole sign-off run, --release and --record
+     - +0.103 at ss in sign-off
+     - 0
+     - +0.053
+     - 0
+     - 0 DRC, LVS clean; 270 cells added, none moved, no spare taken; ``SIGNOFF PASS``; skew 0.237 ns
+     - 348,115 um2 of cells; 56.84 mW
+     - Release 1.2

@@ -7,7 +7,7 @@ Short excerpts of the reports of runs route2 (the flow at f1c4a25 and its whole 
 The ``worst_paths_release_1_1_*`` files are excerpts of the release run of release 1.1, ``make signoff`` at 95034d2 from an empty ``build/``.
 ``make worst-paths`` wrote each one from one database's sign-off output folder, and the folder it read is named at the top of the file as the script printed it.
 They are not edited.
-The ``worst_paths_release_1_2_*`` files are written the same way from the release run of release 1.2 at 18b027a.
+The ``worst_paths_release_1_2_*`` files are written the same way from the release run of release 1.2 at b6bd0ca (they replace those of the first run at 18b027a, which are in the history of this folder).
 ``clock_check_release_1_2.txt`` holds the three ``make clock-check`` runs of that release run (base, ECO A, ordinary ECO B) as printed, without the lists of the ten slowest clock pins and of the tied SRAM pins, with the build machine's folders cut from the paths.
 
 .. list-table::
@@ -67,4 +67,4 @@ Setup is worst at ss in ``func`` and hold at ff in ``shift`` on all three databa
      - +0.1262
      - +0.0408
 
-The release 1.2 excerpts give +0.1056, +0.1049 and +0.1035 ns of setup at ss in ``func`` (the worst path reads the noise generator's scale register, ``u_regs/noise_scale[7]`` to ``u_channel0/u_noise/scaled_u[8]``, on the base) and +0.0524, +0.0528 and +0.0528 ns of hold at ff in ``shift`` on the base, ECO A and ECO B.
+The release 1.2 excerpts give +0.1056, +0.1049 and +0.1035 ns of setup at ss in ``func`` (the worst path reads the noise generator's scale register, ``u_regs/noise_scale[7]`` to ``u_channel0/u_noise/scaled_u[8]``, on the base) and +0.0524, +0.0527 and +0.0528 ns of hold at ff in ``shift`` on the base, ECO A and ECO B.
