@@ -478,14 +478,6 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 31 violations left at the cap (18 shorts, 13 spacing), 30 in channel 1's loop island; no database
      - 270 spares
      - Release 1.2
-
-[1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
-
-Runtimes on 8 threads: synthesis 35 to 55 s, floorplan to scan replacement 15 s, global placement 2.5 to 3.5 min, placement with repair 1.5 to 5 min, the whole ``make place`` from a clean build 4.5 to 10.5 min.
-The RTL changed three times during these runs, which moved the synthesized size from 68,011 to 62,736 cells.
-The last run is the committed flow on the last RTL edit: 62,736 synthesized cells and 64,195 placed (23,070 taps apart), 49.8% utilization of the core with the macros and taps, two failing endpoints (-0.010 ns, TNS -0.017 ns), 4 slew and 6 capacitance violations, and 4.22 ns of setup slack into the E5 sums.
-The biquad output register keeps only 0.004 ns of the 1.0 ns that ECO B needs.
-The global route estimate was not repeated on this database.
    * - 1.2 trial: clock trim on a copy of the first run's base (``flow/clock_trim.tcl`` of b6bd0ca)
      - two pads sized, changed nets routed again; sign-off parasitics and clock check only
      - 
@@ -522,3 +514,11 @@ The global route estimate was not repeated on this database.
      - 0 DRC, LVS clean; 270 cells added, none moved, no spare taken; ``SIGNOFF PASS``; skew 0.237 ns
      - 348,115 um2 of cells; 56.84 mW
      - Release 1.2
+
+[1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
+
+Runtimes on 8 threads: synthesis 35 to 55 s, floorplan to scan replacement 15 s, global placement 2.5 to 3.5 min, placement with repair 1.5 to 5 min, the whole ``make place`` from a clean build 4.5 to 10.5 min.
+The RTL changed three times during these runs, which moved the synthesized size from 68,011 to 62,736 cells.
+The last run is the committed flow on the last RTL edit: 62,736 synthesized cells and 64,195 placed (23,070 taps apart), 49.8% utilization of the core with the macros and taps, two failing endpoints (-0.010 ns, TNS -0.017 ns), 4 slew and 6 capacitance violations, and 4.22 ns of setup slack into the E5 sums.
+The biquad output register keeps only 0.004 ns of the 1.0 ns that ECO B needs.
+The global route estimate was not repeated on this database.
