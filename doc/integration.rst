@@ -438,7 +438,7 @@ Neither changes a pin, a port budget or the ``ID`` register.
 * With ``DITHER`` set, bit 0 of the channel's noise state word ``w``, as the state register holds it at the E5 edge, is added to the sum ahead of the modulator.
   The bit follows the seed registers and does not depend on ``NOISE_EN``, because the noise generator runs either way.
 * Since ``ID`` is unchanged, software can tell a part with ECO A by writing ``DITHER`` and reading it back.
-* ECO B adds no register.
+* ECO B adds no software register (it adds the internal one-bit ``round_up`` register to each biquad).
   While ``NOISE_EN`` is set the biquad output enters the sum rounded to the nearest integer, ties to even, in place of truncated, and the filter state is still truncated.
   Codes can then differ from the base whenever noise is enabled, so expected vectors must come from the reference model with ECO B applied.
 

@@ -62,12 +62,12 @@ Ports
      - out
      - 32 each
      - east
-     - ``clk``, 4.848 ns output delay; code 0 word in 15:0, code 1 word in 31:16
+     - ``clk``, 4.849 ns output delay; code 0 word in 15:0, code 1 word in 31:16
    * - ``dl_ch0_valid``, ``dl_ch1_valid``
      - out
      - 1 each
      - east
-     - ``clk``, 4.848 ns
+     - ``clk``, as ``dl_chN_data``
    * - ``test_mode``
      - in
      - 1
@@ -82,7 +82,7 @@ Ports
      - in, out
      - 8 each
      - west
-     - ``clk`` in the shift mode
+     - ``clk`` in the shift mode; ``scan_in`` is ignored while ``scan_en`` is 0
 
 Channel 0's ``dl_`` pins are on the upper half of the east edge and channel 1's on the lower half.
 
@@ -113,7 +113,8 @@ The slave handles one write and one read at a time, independently.
 * ``axi_awready`` is high while no write address is held and no write response is pending, and ``axi_wready`` likewise for write data. AW and W may arrive in either order or together, and neither is accepted twice for one write.
 * Both readies rise again at the edge at which the B handshake completes, and ``axi_arready`` at the edge at which the R handshake completes.
 * A register write takes effect at the ``cfg_clk_o`` edge at which the later of AW and W is accepted, and ``axi_bvalid`` rises at that edge.
-* A table write is performed after both are accepted, as described below, and ``axi_bvalid`` rises at the ``cfg_clk_o`` edge that ends the cycle in which port 0 is driven.
+* A table write is performed after both are accepted, as described below, and ``axi_bvalid`` rises at the ``cfg_clk_o`` edge that ends the cycle in which port 0 is driven. On a stopped channel port 0 is driven in the ``cfg_clk`` cycle after the later accept, so ``axi_bvalid`` rises one ``cfg_clk`` edge after it.
+* Every write answered SLVERR raises ``axi_bvalid`` at the edge of the later accept.
 * ``axi_arready`` is high while no read response is pending. ``axi_rdata`` is taken at the edge at which AR is accepted, and ``axi_rvalid`` rises at that edge.
 * ``axi_bvalid`` and ``axi_rvalid`` stay high until the master takes them.
 * ``axi_bresp`` and ``axi_rresp`` are OKAY (0) or SLVERR (2). ``axi_rdata`` is 0 with SLVERR.
@@ -154,7 +155,7 @@ Any address not listed answers SLVERR, and a write to it changes nothing.
      - ``CTRL``
      - RW
      - 0
-     - 0 ``ON``; 1 ``NOISE_EN``; 2 reserved for ``DITHER`` (ECO A), reads 0; 6:4 ``TONE_EN`` (bit 4 + t for tone t; bits for t >= ``NTONES`` read 0)
+     - 0 ``ON``; 1 ``NOISE_EN``; 2 ``DITHER``, RW (ECO A; on the base reserved, reads 0); 6:4 ``TONE_EN`` (bit 4 + t for tone t; bits for t >= ``NTONES`` read 0)
    * - ch + 0x04
      - ``NOISE_SCALE``
      - RW
@@ -200,9 +201,9 @@ When the datapath uses a register
 
 A register is read by the datapath directly on the word clock.
 A value written at ``cfg_clk`` edge k is used from the next word clock edge after k.
-``INC`` and ``START`` are used at E1, ``TONE_EN`` at E1 (it travels with the word), ``AMP`` at E4, ``NOISE_SCALE``, ``B0`` to ``B2``, ``A2`` and ``A1`` at the noise stage that uses them, and ``NOISE_EN`` at the edge that loads the biquad output register.
+``INC`` and ``START`` are used at E1, ``TONE_EN`` at E1 (it travels with the word), ``AMP`` at E4, ``DITHER`` at E5, ``NOISE_SCALE``, ``B0`` to ``B2``, ``A2`` and ``A1`` at the noise stage that uses them, and ``NOISE_EN`` at the edge that loads the biquad output register.
 The seed registers are read only at the start edge.
-In word terms, a write used from word w (accepted at the ``cfg_clk`` edge t0 + w - 1, where t0 is the start edge) affects words from w on for ``INC``, ``START``, ``TONE_EN`` and ``NOISE_SCALE``, from w - 1 for ``B0`` to ``B2``, from w - 2 for ``A2``, and from w - 3 for ``A1``, ``NOISE_EN`` and ``AMP``, because those stages are nearer the end of the pipeline.
+In word terms, a write used from word w (accepted at the ``cfg_clk`` edge t0 + w - 1, where t0 is the start edge) affects words from w on for ``INC``, ``START``, ``TONE_EN`` and ``NOISE_SCALE``, from w - 1 for ``B0`` to ``B2``, from w - 2 for ``A2``, from w - 3 for ``A1``, ``NOISE_EN`` and ``AMP``, and from w - 4 for ``DITHER``, because those stages are nearer the end of the pipeline.
 Software changes ``INC``, ``START``, ``AMP``, the coefficients and the seeds while the channel is off; a change while it runs takes effect word by word as above.
 
 Table windows

@@ -3,7 +3,7 @@ Waiuku-JIG block specification
 =================================
 
 Waiuku-JIG is the dual-channel jitter synthesizer of the BERT pattern generator's timing ASIC.
-Each channel sums two tones and shaped Gaussian noise, turns the sum into two 10-bit phase codes per word clock with a second-order error-feedback modulator, and maps each code through a table to a 16-bit delay-line control word.
+Each channel sums ``NTONES`` tones (one as built) and shaped Gaussian noise, turns the sum into two 10-bit phase codes per word clock with a second-order error-feedback modulator, and maps each code through a table to a 16-bit delay-line control word.
 Both channels run at the 82.5 MHz word clock (the 10.56 Gb/s line rate over 128-bit words) with no stall.
 The block is built flat in sky130hd as one level, ``jig_top``, with six SRAM macros.
 
@@ -290,11 +290,14 @@ ECO B: rounding of the biquad output
 * The biquad output becomes ``clamp(round((p - A1 s) / 2^10), -32768, 32767)`` while ``NOISE_EN`` is set, where ``round`` takes the nearest integer and a tie to the even one.
   The state keeps truncation.
 * The output register keeps the truncated and saturated value.
-  A one-bit register ``round_up``, cleared with it, takes 1 when the accumulator ``a = p - A1 s`` lies in the state's range, ``floor(a / 2^10)`` is not 32767, and ``a[9:0]`` is above 512, or equal to 512 with ``a[10]`` set.
+  A one-bit register ``round_up``, cleared with it, takes 1 when ``NOISE_EN`` is set, the accumulator ``a = p - A1 s`` lies in the state's range, ``floor(a / 2^10)`` is not 32767, and ``a[9:0]`` is above 512, or equal to 512 with ``a[10]`` set.
 * At E5 the sum adds ``round_up``: ``x = (out + round_up) + tones + (DITHER ? d : 0)``, where ``out + round_up`` is formed in 16 bits.
 
 Rounding first and saturating after gives the same result, because ``round_up`` is 0 where the rounded value would leave the range.
 For the same reason the 16-bit sum never wraps; it is written that way so that the incrementer that carries ``round_up`` on the routed base is equivalent register by register, from any start state.
+
+Rounding removes the half-LSB mean offset of truncating the output.
+The state keeps its truncation, whose offset of about half an LSB a step the loop multiplies by its DC gain ``1024 / (1024 + A1 + A2)``, about 51 LSB with ``A1`` = -1997 and ``A2`` = 983, so that offset still reaches the modulator.
 
 Floorplan
 =========
