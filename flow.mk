@@ -239,6 +239,21 @@ clock-report:
 	CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) STA_CORNER=slow \
 	  $(OPENROAD) -no_init -log $(CLOCK_REPORT_LOG) -exit flow/clock_report.tcl
 
+# Clock network power by role (tree levels, leaves, gates, pads), from sign-off's power of each
+# instance in CLOCK_POWER_RUN, with the clock cells listed from CLOCK_POWER_DB
+CLOCK_POWER_DB  ?= $(BASE_DIR)/results/6_final.odb
+CLOCK_POWER_RUN ?= build/signoff/jig
+CLOCK_POWER_OUT ?= build/checks/clock_power
+
+.PHONY: clock-power
+clock-power:
+	mkdir -p $(CLOCK_POWER_OUT)
+	CLOCK_CELLS_DB=$(CLOCK_POWER_DB) CLOCK_CELLS_OUT=$(CLOCK_POWER_OUT)/clock_cells.tsv STA_CORNER=slow \
+	  $(OPENROAD) -no_init -log $(CLOCK_POWER_OUT)/clock_cells.log -exit flow/clock_cells.tcl
+	$(PYTHON) scripts/clock_power.py --instances $(CLOCK_POWER_RUN)/power/instances.tsv \
+	  --report $(CLOCK_POWER_RUN)/report.json --cells $(CLOCK_POWER_OUT)/clock_cells.tsv > $(CLOCK_POWER_OUT)/clock_power.txt; \
+	  status=$$?; cat $(CLOCK_POWER_OUT)/clock_power.txt; exit $$status
+
 # LAYOUT PICTURES
 # Cells by unit and the clock tree by level, drawn from the base database unless IMAGE_DB names
 # another. The renderers draw text with Qt, which needs klayout's GUI mode on the offscreen platform.
