@@ -329,12 +329,12 @@ The word clock has one tree for every sink, so that gated and ungated registers 
   The clock pin and select of an unused SRAM port are tied high and are not on the tree.
 * Above the leaves, levels of clkbuf_16 split their leaves four ways by halving along the longer side twice, to bottom nodes of up to four leaves, and each buffer stands at the centre of its children.
   A clkbuf_16 beside the ``clk`` pin drives the top directly.
-* A tree net whose slew at a load exceeds 0.33 ns at ss on the placement estimate (0.22 ns on the upper levels) gets a second driver of the same cell beside the first, which takes the loads beyond the middle of the net.
+* A tree net whose slew at a load exceeds 0.33 ns at ss on the placement estimate (0.20 ns on a net that drives registers, for the 150 ps that sign-off allows at their clock pins at tt) gets a second driver of the same cell beside the first, which takes the loads beyond the middle of the net, in up to three rounds.
 * Leaves more than 70 ps from the registers' mean are resized within their kind (clkbuf_2 to clkbuf_16, sdlclkp_1 to sdlclkp_4).
   Then, from the top down, a branch whose latest sink arrives more than 0.22 ns before the tree's latest sink gets a clkbuf_2 pad ahead of it.
 
 ``cfg_clk`` sets the insertion delay, because its path holds the divider's clock mux, the divider's clock-to-Q and the test clock mux.
-That path is built for least depth: the divider's clock mux takes the ``clk`` pin's net ahead of the port buffer, the divider (an sdfxtp_4) and the test clock mux (a mux2_8) stand beside it, and the mux drives a two-level tree of clkbuf_16 over 40 clkbuf_8 leaves of up to 20 registers.
+That path is built for least depth: the divider's clock mux takes the ``clk`` pin's net ahead of the port buffer, the divider (an sdfxtp_4) and the test clock mux (a mux2_8) stand beside it, and the mux drives a two-level tree of clkbuf_16 over about 40 clkbuf_8 leaves of up to 20 registers.
 The mux's test input takes the port buffer's output.
 The divider's test input takes the net above the ungated leaf nearest to it, so that in shift the divider, a scan flop, is clocked with the registers of its chain.
 ``cfg_clk_o`` is taken from the leaf net of the AXI4-Lite register nearest to the forwarding buffer.
@@ -360,7 +360,7 @@ After the tree the SDC is read again with ``clock_tree_built`` set, so the port 
 The ECO guard band (0.364 ns plus the reserve as setup uncertainty on the E5 sum and biquad output registers) is applied in every repair and left out of the reports.
 ``flow/clock_report.tcl`` gives the insertion delay and skew of each sub-tree at ss and the clock cells that serve it, on the placement estimate after the tree stage (``clock_tree_cts.log`` in the flow folder) and on sign-off's parasitics in ``make signoff``.
 
-Insertion delay and skew of each sub-tree at ss on the base of the run from an empty ``build/`` at bddd7fd (``runs/clock_tree_1_1.rst``, run 4), from ``flow/clock_report.tcl`` on sign-off's SPEF:
+Insertion delay and skew of each sub-tree at ss on the release 1.2 base, rebuilt by ``make base`` from the flow of b6bd0ca (``runs/clock_power_1_2.rst``), from ``flow/clock_report.tcl`` on sign-off's SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -374,67 +374,69 @@ Insertion delay and skew of each sub-tree at ss on the base of the run from an e
      - Skew (ns)
    * - ``cfg_clk``, behind the test clock mux
      - 716
-     - 76
-     - 2.876
-     - 2.964
-     - 3.040
-     - 0.163
+     - 125
+     - 3.065
+     - 3.154
+     - 3.259
+     - 0.193
    * - Tone gate, channel 0
      - 79
      - 21
-     - 2.933
-     - 3.012
-     - 3.103
-     - 0.170
+     - 2.908
+     - 2.986
+     - 3.077
+     - 0.169
    * - Channel gate, channel 0
-     - 381
-     - 75
-     - 2.948
-     - 3.042
-     - 3.121
-     - 0.174
+     - 383
+     - 82
+     - 2.901
+     - 3.004
+     - 3.078
+     - 0.176
    * - Tone gate, channel 1
      - 79
-     - 28
-     - 2.920
-     - 2.992
-     - 3.083
-     - 0.163
+     - 21
+     - 2.924
+     - 2.999
+     - 3.120
+     - 0.196
    * - Channel gate, channel 1
-     - 381
-     - 93
-     - 2.915
-     - 3.025
-     - 3.118
-     - 0.202
+     - 383
+     - 96
+     - 2.924
+     - 3.021
+     - 3.131
+     - 0.207
    * - Ungated registers
      - 91
-     - 72
-     - 2.883
-     - 2.985
-     - 3.094
-     - 0.211
+     - 83
+     - 2.902
+     - 3.001
+     - 3.091
+     - 0.190
    * - SRAM clock pins (ungated)
      - 10
      - 
-     - 2.909
-     - 2.995
-     - 3.051
-     - 0.142
+     - 2.859
+     - 2.961
+     - 3.073
+     - 0.214
    * - Shared (port buffer and upper levels)
      - 
-     - 64
+     - 65
      - 
      - 
      - 
      - 
 
-The word clock registers spread 0.238 ns at ss (the plan's target is 250 ps), from 2.883 ns (a linearizer output register) to 3.121 ns (a biquad state register), and 0.096 ns at ff.
-Their mean arrival is 3.024 ns after the ``clk`` pin at ss, and ``cfg_clk``'s is 2.964 ns, 0.06 ns earlier.
-The divider is clocked 0.13 ns after the pin at ss, 2.9 ns ahead of the word clock mean, which the functional hold pass of the repair covers.
-The worst clock-path slew on the tree is 0.435 ns at ss, at the top buffer's input, under the SDC's 0.5 ns, and the register clock pins stay under 134 ps at tt.
-Sign-off puts the clock network at 4.51 mW at tt on the workload.
-The tree has 429 clock cells on the paths to its sinks (474 in release 1.0), among them 159 clock gates (the four of the RTL and 155 clones) and 66 clkbuf_2 pads.
+The word clock registers spread 0.229 ns at ss (the plan's target is 250 ps), from 2.901 ns (``u_channel0/u_sdm/residual1[1]``) to 3.131 ns (``u_channel1/u_biquad/partial_p[3]``), and 0.094 ns at ff.
+Their mean arrival is 3.009 ns after the ``clk`` pin at ss, and ``cfg_clk``'s is 3.154 ns, 0.146 ns later.
+The divider is clocked 0.378 ns after the pin at ss, 2.63 ns ahead of the word clock mean, which the functional hold pass of the repair covers.
+The worst clock-path slew on the tree is 0.419 ns at ss, under the SDC's 0.5 ns, and the register clock pins stay under 134 ps at tt.
+Sign-off puts the clock network at 4.78 mW at tt on the workload, over the plan's 4.6 mW (``make clock-power`` gives it by role, ``runs/clock_power_1_2.rst``).
+The ``cfg_clk`` tree takes 0.98 mW of it with 105 clkbuf_8 leaf drivers and 8 clkbuf_16, 0.20 mW more than in release 1.1, because the second round of heavy-net splits in ``flow/cts.tcl`` read slews from before the first round and split again the 22 leaves that the first round had halved.
+The 36 pads of the post-route balance take 0.13 mW, against 0.05 mW for 15 in release 1.1.
+The tree has 494 clock cells, among them 150 clock gates (the four of the RTL and 146 clones), 58 pads of the tree stage and 36 of the post-route balance.
 
 Spare cells
 ===========

@@ -514,6 +514,24 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 0 DRC, LVS clean; 270 cells added, none moved, no spare taken; ``SIGNOFF PASS``; skew 0.237 ns
      - 348,115 um2 of cells; 56.84 mW
      - Release 1.2
+   * - clock power: release 1.2 base rebuilt at d3c576d, release 1.1 base at 95034d2
+     - base database; sign-off's parasitics and power alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 56.774 and 56.495 mW, clock network 4.776 and 4.507 mW
+     - Clock network power, release 1.2
+   * - clock power: split rounds with a timing update (tree stage on the placed release 1.2 base)
+     - tree stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 400 clock cells against 457, ``cfg_clk`` skew 0.120 against 0.212 ns on the estimate
+     - Clock network power, release 1.2
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 
