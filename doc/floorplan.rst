@@ -345,19 +345,17 @@ In the first routed base the word clock registers spread 0.45 ns at ss on the gl
 The repair stage therefore balances the tree again on sign-off's SPEF (``flow/clock_balance.tcl``), after the split of any clock net that the router detoured (``flow/clock_split.tcl``).
 It pads the earliest branches with clkbuf_2 (0.23 ns each at ss), planned from the top down so that no sink passes the latest one, and routes the changed nets again.
 
-A clkbuf_2 pad is a coarse step, and the setup repair that follows sizes registers on the leaves, which moves their arrival again.
-In the first release 1.2 run (18b027a) the base left the repair with the word clock registers 0.250 ns apart, and ECO A and ECO B, which keep the tree, moved the latest register 0.003 and 0.008 ns later, past 250 ps.
-So after the setup repair, on a new sign-off extraction, ``flow/clock_trim.tcl`` sizes the pad nearest ahead of the earliest registers' leaf: a pad drives one clock gate or buffer input, so any clkbuf size keeps its slew small, and on two pads of that base a clkbuf_1, clkbuf_4, clkbuf_8 or clkbuf_16 in place of the clkbuf_2 came 0.013 to 0.035 ns later at ss, none earlier.
+A clkbuf_2 pad is a coarse step, and the setup repair that follows sizes registers on the leaves, which moves their arrival again, while ECO A and ECO B keep the tree and can only add to the spread.
+So after the setup repair, on a new sign-off extraction, ``flow/clock_trim.tcl`` sizes the pad nearest ahead of the earliest registers' leaf: a pad drives one clock gate or buffer input, so any clkbuf size keeps its slew small, and a clkbuf_1, clkbuf_4, clkbuf_8 or clkbuf_16 in place of the clkbuf_2 comes 0.013 to 0.035 ns later at ss.
 Each size is timed with the new cell in place; the one kept raises the pad's registers least to within 0.215 ns of the latest one, or else most, with none of them within 0.010 ns of the latest one and no other register passing it.
 It goes on from the earliest register up and stops at the first one whose leaf has no pad of its own.
-It also tries the clock buffers and pads ahead of the latest register one size up, for a size that lowers the latest register without taking any register under the earliest; on that base none did.
+It also tries the clock buffers and pads ahead of the latest register one size up, for a size that lowers the latest register without taking any register under the earliest.
 The changed nets are routed again.
-On a copy of that base (trial, not a release run) it sized two pads and the clock check on sign-off's new extraction gave 0.229 ns in place of 0.250, with the earliest register a channel 0 modulator register on a leaf without a pad.
-In the release run at b6bd0ca the trim sized the same two pads (clkbuf_2 to clkbuf_4 ahead of ``u_channel1/g_tone[0].u_tone/mag_e3[8]``, to clkbuf_1 ahead of ``u_channel0/u_biquad/u1[9]``), and the clock check gave 0.229, 0.233 and 0.237 ns on the base, ECO A and ECO B (``runs/release_1_2.rst``).
+On the release 1.2 base it sized two pads (clkbuf_2 to clkbuf_4 ahead of ``u_channel1/g_tone[0].u_tone/mag_e3[8]``, to clkbuf_1 ahead of ``u_channel0/u_biquad/u1[9]``) and stopped at a channel 0 modulator register on a leaf without a pad; the clock check gives 0.229, 0.233 and 0.237 ns on the base, ECO A and ECO B (``runs/release_1_2.rst``).
 
 In ``shift`` the test clock mux passes ``clk`` from the port buffer, so the configuration registers are clocked earlier by the divider's path, and ``flow/cts_shift.tcl`` repairs hold again with the shift constraints.
 After the tree the SDC is read again with ``clock_tree_built`` set, so the port budgets count from the registers' mean arrival.
-The ECO guard band (0.364 ns plus the reserve as setup uncertainty on the E5 sum and biquad output registers) is applied in every repair and left out of the reports.
+The ECO guard band (0.364 ns plus the reserve as setup uncertainty on the E5 sum, biquad output and biquad state registers) is applied in every repair and left out of the reports.
 ``flow/clock_report.tcl`` gives the insertion delay and skew of each sub-tree at ss and the clock cells that serve it, on the placement estimate after the tree stage (``clock_tree_cts.log`` in the flow folder) and on sign-off's parasitics in ``make signoff``.
 
 Insertion delay and skew of each sub-tree at ss on the release 1.2 base, rebuilt by ``make base`` from the flow of b6bd0ca (``runs/clock_power_1_2.rst``), from ``flow/clock_report.tcl`` on sign-off's SPEF:
