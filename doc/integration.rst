@@ -485,7 +485,7 @@ Known limits
      - no ATPG patterns or fault coverage, no SRAM test
      - not run
    * - Clock network power
-     - 4.78 mW at tt on the workload on the base and both ECOs, over the plan's 4.6 mW; the tree stage split 22 ``cfg_clk`` leaves a second time on stale slews (44 clkbuf_8, 0.20 mW), and the post-route balance has 21 more pads than in release 1.1 (0.08 mW)
+     - 4.78 mW at tt on the workload on the base and both ECOs, over the plan's 4.6 mW; the tree stage split 22 ``cfg_clk`` leaves a second time on stale slews (44 clkbuf_8, 0.20 mW), and the post-route balance has 21 more pads than in release 1.1 (0.08 mW). A run with the stale read fixed gave 4.58 mW on its base, which failed sign-off on slew and the clock check on skew, so it is not handed over
      - release 1.2 run; ``make clock-power`` on the rebuilt base (``runs/clock_power_1_2.rst``)
    * - Metal-only ECO B
      - not routed clean after three attempts; ECO B is handed over as an ordinary change, and the spare pool is left whole

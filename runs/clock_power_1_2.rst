@@ -140,11 +140,57 @@ Figures of ``flow/clock_report.tcl`` on the placement estimate after the tree st
      - 2.887 ns, 2.792 to 3.009 ns
      - the same
 
-Routing, the post-route balance, the ECOs and sign-off were not run on it here.
+``make signoff THREADS=8`` was then run with the fix from a clone whose ``build/`` started empty (15:47 UTC, the release 1.2 flow with that one line added, which the project's flow does not carry).
+Its base is not a release: sign-off failed it on slew, and the project's clock check on skew, so the run was stopped at 18:10 during ECO A's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, base
+     - Release 1.2
+     - With the fix
+   * - Clock network at tt on the workload (sign-off)
+     - 4.776 mW
+     - 4.578 mW
+   * - ``cfg_clk`` tree, post-route pads (``make clock-power``)
+     - 0.978 mW, 0.129 mW (36 pads)
+     - 0.744 mW, 0.105 mW (29 pads)
+   * - Power at tt on the workload
+     - 56.774 mW
+     - 56.505 mW
+   * - Setup at ss, hold
+     - +0.106, +0.052 ns
+     - +0.188, +0.048 ns
+   * - Word clock skew at ss (``make clock-check``)
+     - 0.229 ns
+     - 0.256 ns, missed (2.915 to 3.171 ns)
+   * - ``cfg_clk`` mean, offset from the word clock mean at ss
+     - 3.154 ns, +0.146 ns
+     - 3.168 ns, +0.112 ns
+   * - Sign-off
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF FAIL``, electrical
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 2 pins over; worst u_channel1/u_sine_a/u_macro/din0[15] 1.75 ns (at most 1.5),
+         u_channel0/u_sine_a/u_macro/din0[15] 1.75 ns (at most 1.5)
+
+The two pins share one net of 88 fF, driven by the hold repair's ``hold11959``, a dlygate4sd3_1 behind ``u_regs/table_data[15]``.
+The last slew repair of the flow sizes a driver up within its own cell family, and dlygate4sd3 has no stronger size, so it left the net as it was.
+On the same SPEF a clkdlybuf4s50_2 in its place reads 0.965 ns at the pins, with 2.28 ns of hold slack through it at ss (ff not checked).
+The word clock skew was planned at 0.223 ns by the clock trim and came out at 0.256 ns after the hold repair and the setup finish, with ``u_channel0/u_noise/z[0]`` latest.
+So the fix takes the clock network under 4.6 mW on the base, and a release with it also needs the final slew repair to take delay cells and the skew margin to hold after the last repairs.
+
+While the run was in its ECO A stage, a mistaken ``make route-image FLOW_DIR=build/flow/base`` in the same clone started the flow in the base folder on other cores (17:22 to 17:52, stopped in detailed routing).
+It rewrote ``results/1_synth.v`` there with a netlist byte-equal to the flow's, and added stage files, which were deleted; the base database, DEF, GDS and netlist (written at 17:12 and 17:13) were not touched.
+The figures above come from that base; none of them is handed over.
 
 What failed or went unchecked
 =============================
 
 * The clock network misses the plan's 4.6 mW by 0.18 mW on all three release 1.2 databases; the integration notes list it.
+* The run with the fix met 4.6 mW on its base but failed sign-off (slew at two SRAM data pins) and the clock check (0.256 ns), and its ECOs were not signed off; the fix is not in the project's flow.
 * The cause of the extra post-route pads was not analysed.
 * The stale slews were reproduced only in scratch sessions, whose scripts are not part of the project; the two tree logs above are.

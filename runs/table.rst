@@ -532,6 +532,15 @@ Hold is at the fast corner (ff, -40 C, 1.95 V).
      - 
      - 400 clock cells against 457, ``cfg_clk`` skew 0.120 against 0.212 ns on the estimate
      - Clock network power, release 1.2
+   * - clock power: whole run with the split rounds fixed, from an empty build/ (stopped in ECO A's sign-off)
+     - base database, GDS; base sign-off
+     - +0.188 at ss in sign-off
+     - 0
+     - +0.048
+     - 0
+     - 0 DRC, LVS clean; ``SIGNOFF FAIL`` on slew (2 SRAM data pins at 1.75 ns), 28 checks passed; word clock skew 0.256 ns, missed
+     - 339,803 um2 of cells, 58,463 placed; 56.505 mW, clock network 4.578 mW
+     - Clock network power, release 1.2
 
 [1] Read in the placing session, which gave stale figures (see the record on stale slack); the database itself was not read again before the next run replaced it.
 
