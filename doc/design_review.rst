@@ -171,7 +171,7 @@ The power recovery of release 1.1 was reviewed by reading the released RTL, cons
      - serious
      - The ``cfg_clk`` registers sit behind the divider's clock mux, the divider's clock-to-Q, the test clock mux and their own tree, so with a shallower word tree they would land well after the word clock mean, and every ``cfg_clk`` to ``clk`` path would lose that margin.
      - The ``cfg_clk`` path is built first for least depth (divider beside the pin, two-level tree) and the word tree is balanced to it, with insertion delay at most 3.2 ns at ss. Clock network power target 4.6 mW.
-     - Clock check on sign-off's SPEF at ss and ff, in both modes: insertion, skew, ``cfg_clk`` and SRAM offsets; ``clock_power_mw`` in sign-off (``runs/release_1_1.rst``)
+     - Clock check on sign-off's SPEF at ss and ff, in both modes: insertion, skew, ``cfg_clk`` and SRAM offsets; ``clock_power_mw`` in sign-off, 4.51 mW in release 1.1 (``runs/release_1_1.rst``) and 4.78 mW in release 1.2, where the 4.6 mW target is missed (``runs/clock_power_1_2.rst``)
    * - PR-4
      - serious
      - The release moves the clock latency that the chip level was timed against, so every ``dl_`` output changes earlier after the ``clk`` pin edge, and ``seq_`` sampling and ``cfg_clk_o`` move the same way. The block's own sign-off counts port budgets from its mean arrival and cannot see it.
